@@ -52,7 +52,7 @@ cts: place
 
 # Detailed routing runs alone, so it takes more threads, pinned so that the
 # route repeats exactly
-ROUTE_CORES ?= 12
+ROUTE_CORES ?= 14
 
 route: cts
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)

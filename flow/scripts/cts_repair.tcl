@@ -162,9 +162,17 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The builder's own rules are off, because repair on them can stop with
-# ODB-0445, so the trunk nets get double spacing only now that repair is done
+# ODB-0445, so the trunk nets get double spacing only now that repair is
+# done. Only the long upper trunk gets the rule: in run 15 all 788
+# non-leaf nets carried it, and detailed routing took twice run 12's time
+# with 33% more first-pass markers. A net whose pins span 40 um or more
+# (half perimeter of the box of their cells' centres) is a trunk net across the channels, where
+# coupling to long signal wires is largest.
+set trunk_span_um 40.0
+set dbu [$block getDbUnitsPerMicron]
 create_ndr -name clock_trunk -spacing {M2:M7 *2} -width {M2:M7 *1}
 set trunk_nets 0
+set short_nets 0
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net getSigType] != "CLOCK" || [string match clknet_leaf_* $name] || [string match clknet_macro_* $name]} {
@@ -173,9 +181,26 @@ foreach net [$block getNets] {
   if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} {
     continue
   }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  if {$span < $trunk_span_um} {
+    incr short_nets
+    continue
+  }
   assign_ndr -ndr clock_trunk -net $name
   incr trunk_nets
 }
+puts "cts: $short_nets non-leaf clock nets under $trunk_span_um um keep the default rule"
 puts "cts: double spacing on $trunk_nets trunk nets"
 
 # ----------------------------------------------------------------------------

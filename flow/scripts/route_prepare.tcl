@@ -6,12 +6,14 @@
 # positive-edge scan flops are freed by narrowing the pattern
 set ::env(DONT_USE_CELLS) [string map {SDF* SDFL*} $::env(DONT_USE_CELLS)]
 
-# Setup repair here aims 10 ps above zero, because run 12 lost 17 ps from
-# the global-route estimate to sign-off's extraction. Hold is repaired to
-# 5 ps here, after the tree's repair to zero, and the ECO stage mends what
-# sign-off's parasitics still show.
-set ::env(SETUP_SLACK_MARGIN) 10
-set ::env(HOLD_SLACK_MARGIN) 5
+# Setup repair here aims 25 ps above zero, because the worst path of run
+# 15 went from +10.0 ps at this stage to -18.6 ps after detailed routing,
+# on the flow's extraction and on sign-off's alike (run 12 lost 17 ps).
+# Hold is repaired to 10 ps here, after the tree's repair to zero, since
+# run 15 repaired to 5 ps and ended at -4.7 ps at the fast corner. The ECO
+# stage mends what sign-off's parasitics still show.
+set ::env(SETUP_SLACK_MARGIN) 25
+set ::env(HOLD_SLACK_MARGIN) 10
 
 # Repair at this stage can put a buffer over a payload macro, more than the
 # legalizer's default 27 um from any row (run 15, wire18354), so the stage's
