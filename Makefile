@@ -67,14 +67,14 @@ final: route
 # so that the flow's own result stays as it is. eco.tcl repairs by sizing,
 # buffers and Vt swaps and routes the touched nets again, and reads the
 # sign-off tool's extraction of ECO_FROM, which is made again unless
-# ECO_SPEF names a parasitics folder of that same database. The default,
-# ECO_SCRIPT=eco_vt, swaps Vt alone and keeps every wire, because the
-# incremental route of ECO_SCRIPT=eco has not yet ended cleanly (run 14). The thread count is fixed, so that
-# the ECO gives the same result on every run.
+# ECO_SPEF names a parasitics folder of that same database. ECO_SCRIPT=eco_vt
+# swaps Vt alone and keeps every wire. The ECO runs alone in make signoff,
+# so it takes the routing's thread count, fixed so that it gives the same
+# result on every run.
 ECO_FROM   ?= base
-ECO_SCRIPT ?= eco_vt
+ECO_SCRIPT ?= eco
 ECO_SPEF   ?=
-ECO_CORES  ?= 6
+ECO_CORES  ?= $(ROUTE_CORES)
 ECO_SPEF_DIR = $(if $(ECO_SPEF),$(ECO_SPEF),$(CURDIR)/build/signoff/eco-$(ECO_FROM)/parasitics)
 
 eco:

@@ -41,13 +41,20 @@ proc worst_slack {path_delay scene} {
   return $worst
 }
 
+# Hold is read at both corners: at the slow one the clock's insertion
+# delay is larger, and run 15's worst hold misses were there (scan_in to
+# the first flop of a chain on a late branch).
 proc eco_report {when} {
   set setup [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
-  set hold [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  puts [format "eco: %-20s setup %7.2f ps on %3d endpoints, hold %7.2f ps on %3d endpoints" \
-    $when [worst_slack max slow] [llength $setup] [worst_slack min fast] [llength $hold]]
+  set line [format "eco: %-20s setup %7.2f ps on %3d endpoints" \
+    $when [worst_slack max slow] [llength $setup]]
+  foreach scene {slow fast} {
+    set hold [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0]
+    append line [format ", hold %s %7.2f ps on %3d" $scene [worst_slack min $scene] [llength $hold]]
+  }
+  puts $line
 }
 eco_report "before"
 elapsed "constraints and parasitics"
@@ -79,8 +86,17 @@ foreach net $kept {
   $net setDoNotTouch 1
 }
 
-set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 2}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin  [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 3}]
+set slew_margin  [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 5}]
+
+# Slew and capacitance on sign-off's parasitics first: run 15 ended with 8
+# pins over the slew limit at SS that the placement estimate had under it.
+# New nets are estimated from placement until they are routed (EST-0027).
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+report_check_types -max_slew -max_capacitance -violators
+eco_report "after design repair"
+elapsed "design repair"
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -verbose
 eco_report "after setup repair"
@@ -147,9 +163,11 @@ elapsed "legalization"
 
 # Every net on a changed cell is routed again, and so is every net on the
 # cells beside it, whose old wires may end on access points that the new
-# cell now covers.
-set reach_x [expr {int(0.5 * $dbu)}]
-set reach_y [expr {int(0.05 * $dbu)}]
+# cell now covers. The reach spans one row above and below and 1 um to
+# each side: in run 14, with the cells of the same row within 0.5 um only,
+# an untouched scan-enable pin lost its access points (DRT-1231).
+set reach_x [expr {int(1.0 * $dbu)}]
+set reach_y [expr {int(0.27 * $dbu)}]
 set bin [expr {2 * $dbu}]
 set bins [dict create]
 foreach inst [$block getInsts] {
@@ -295,7 +313,7 @@ for {set round 1} {$round <= 4} {incr round} {
 
 set slower 0
 for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max 0]
   set candidates {}
   foreach end $ends {
@@ -323,30 +341,62 @@ elapsed "Vt swaps"
 # ----------------------------------------------------------------------------
 
 # A pin of a net that was not touched can still lose its access points
-# (DRT-1231). That net's wire is then removed, its guides are put back, and
-# the route is run again.
-proc route_again_net {} {
-  set log [open $::env(LOG_DIR)/6_0_eco.log]
-  set pin ""
-  while {[gets $log line] >= 0} {
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+# (DRT-1231). The wires of every net on that pin's cell are then removed,
+# their guides put back, and the route is run again. The log is read from
+# where the failed attempt began, and from the error itself.
+set ::log_offset 0
+proc log_size {} {
+  if {![file exists $::env(LOG_DIR)/6_0_eco.log]} {
+    return 0
   }
-  close $log
-  set iterm [$::block findITerm $pin]
-  if {$pin == "" || $iterm == "NULL" || [$iterm getNet] == "NULL"} {
-    utl::error FLW 942 "no net found for the pin of DRT-1231 ($pin)"
+  return [file size $::env(LOG_DIR)/6_0_eco.log]
+}
+proc route_again_nets {message} {
+  set pins {}
+  regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pins
+  if {[file exists $::env(LOG_DIR)/6_0_eco.log]} {
+    set log [open $::env(LOG_DIR)/6_0_eco.log]
+    seek $log $::log_offset
+    while {[gets $log line] >= 0} {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $log
   }
-  set net [$iterm getNet]
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[llength $pins] == 0} {
+    utl::error FLW 942 "DRT-1231 stopped the route, but no pin was found in the log"
   }
-  foreach guide [dict get $::saved [$net getName]] {
-    odb::dbGuide_create $net {*}$guide
+  foreach pin [lsort -unique $pins] {
+    set iterm [$::block findITerm [string map {\\ ""} $pin]]
+    if {$iterm == "NULL"} {
+      set iterm [$::block findITerm $pin]
+    }
+    if {$iterm == "NULL"} {
+      utl::error FLW 943 "no pin found for DRT-1231 ($pin)"
+    }
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net == "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict exists $::saved [$net getName]]} {
+        foreach guide [dict get $::saved [$net getName]] {
+          odb::dbGuide_create $net {*}$guide
+        }
+        dict unset ::saved [$net getName]
+      }
+      puts "eco: [$net getName] routed again for $pin"
+    }
   }
-  puts "eco: [$net getName] routed again for $pin"
 }
 
+set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 5}]
 for {set attempt 1} {1} {incr attempt} {
+  set ::log_offset [log_size]
   set failed [catch {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
       -output_maze $::env(RESULTS_DIR)/eco_maze.log \
@@ -355,10 +405,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+  puts "eco: detailed route attempt $attempt stopped: $message"
+  if {$attempt >= $max_attempts || ![string match *DRT-1231* $message]} {
     error $message
   }
-  route_again_net
+  route_again_nets $message
+  elapsed "detailed route attempt $attempt"
 }
 elapsed "detailed route"
 

@@ -4,12 +4,12 @@
 
 # Cells on failing setup paths are swapped to a faster Vt of the same size
 # (RVT to LVT, LVT to SLVT), and the launching flops and last drivers of
-# failing hold paths to a slower one. A swap keeps the cell's footprint and
-# pins, so the routing stays as it is and only the final report and GDS are
-# made again. A setup swap is taken back where it leaves less than
-# ECO_HOLD_KEEP ps of hold slack at the fast corner on the cell's output,
-# and a hold swap where it leaves less than ECO_SETUP_KEEP ps of setup slack
-# at the slow corner.
+# failing hold paths, at either corner, to a slower one. A swap keeps the
+# cell's footprint and pins, so the routing stays as it is and only the
+# final report and GDS are made again. A setup swap is taken back where it
+# leaves less than ECO_HOLD_KEEP ps of hold slack on the cell's output, and
+# a hold swap where it leaves less than ECO_SETUP_KEEP ps of setup slack at
+# the slow corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
@@ -92,7 +92,7 @@ eco_report "after the setup swaps"
 set swapped 0
 set refused 0
 for {set round 1} {$round <= 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 5000 \
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max $hold_target]
   if {[llength $ends] == 0} {
     break
