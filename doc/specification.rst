@@ -724,8 +724,11 @@ which is about the median that run 12's built tree showed (57 to
 216 ps), so that placement sees the real budget of the enable paths.
 The builder's own non-default rules are off, since repair on them can
 stop with ODB-0445. Once the tree's repair is done, every trunk net
-(every clock net but the leaves and the macro clock nets) gets double
-spacing on M2 to M7. Clock gates are ``mre_clock_gate`` wrappers around
+(a clock net other than a leaf or a macro clock net) whose cells span
+40 um or more gets double spacing on M2 to M7. Run 15 gave the rule to
+all 788 trunk nets, most of them short nets under the leaves' parents,
+and its detailed route took twice as long as run 12's; the long upper
+trunk, which runs beside long signal wires, keeps it. Clock gates are ``mre_clock_gate`` wrappers around
 ICGx1_ASAP7_75t_R, with the test enable driven by scan_en. The tck tree
 is small and is rooted at the tck pin on the west edge.
 

@@ -341,7 +341,7 @@ elapsed "Vt swaps"
 # ----------------------------------------------------------------------------
 
 # A pin of a net that was not touched can still lose its access points
-# (DRT-1231). The wires of every net on that pin's cell are then removed,
+# (DRT-1231), when the router rips up that net to clear a marker. The wires of every net on that pin's cell are then removed,
 # their guides put back, and the route is run again. The log is read from
 # where the failed attempt began, and from the error itself.
 set ::log_offset 0
@@ -353,7 +353,9 @@ proc log_size {} {
 }
 proc route_again_nets {message} {
   set pins {}
-  regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pins
+  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
+    lappend pins $pin
+  }
   if {[file exists $::env(LOG_DIR)/6_0_eco.log]} {
     set log [open $::env(LOG_DIR)/6_0_eco.log]
     seek $log $::log_offset
@@ -394,23 +396,81 @@ proc route_again_nets {message} {
   }
 }
 
-set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 5}]
-for {set attempt 1} {1} {incr attempt} {
+# Markers that the last detailed route left, from its report
+proc route_markers {} {
+  set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 944 "the detailed route wrote no marker report"
+  }
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+proc eco_detailed_route {iterations} {
+  file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
+}
+
+# The incremental route may stop on DRT-1231 or end with markers, since
+# the nets that keep their wires have no guides and cannot be moved out of
+# a new wire's way (seen on a small block). It gets a bounded number of
+# attempts and iterations. If it does not end clean, every wire is removed,
+# every guide put back, and the whole block is routed again on the global
+# route, which costs a full detailed route but leaves no stale wire.
+set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+set route_iters  [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 16}]
+set clean 0
+for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
   set ::log_offset [log_size]
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-      -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-  } message]
+  set failed [catch {eco_detailed_route $route_iters} message]
   if {!$failed} {
+    set markers [route_markers]
+    puts "eco: incremental route attempt $attempt ended with $markers markers"
+    set clean [expr {$markers == 0}]
     break
   }
-  puts "eco: detailed route attempt $attempt stopped: $message"
-  if {$attempt >= $max_attempts || ![string match *DRT-1231* $message]} {
-    error $message
+  puts "eco: incremental route attempt $attempt stopped: $message"
+  if {![string match *DRT-1231* $message]} {
+    break
   }
   route_again_nets $message
-  elapsed "detailed route attempt $attempt"
+  elapsed "incremental route attempt $attempt"
+}
+
+if {!$clean} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    if {[dict exists $saved [$net getName]]} {
+      foreach guide [dict get $saved [$net getName]] {
+        odb::dbGuide_create $net {*}$guide
+      }
+    }
+  }
+  set saved [dict create]
+  puts "eco: full detailed route on the global route, $destroyed wires removed"
+  elapsed "incremental route given up"
+  eco_detailed_route 64
+  set markers [route_markers]
+  puts "eco: full detailed route ended with $markers markers"
+  if {$markers > 0} {
+    utl::error FLW 945 "the ECO's detailed route left $markers markers"
+  }
 }
 elapsed "detailed route"
 
