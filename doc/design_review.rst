@@ -321,3 +321,55 @@ and its fix. Run 15's record (runs/15_closure.rst) gives the result.
        pin lies 48 nm above its edge, and the lower macro's full-width
        M4 obstruction is wide metal, which needs 72 nm.
      - The lower node macros stand one M4 pitch lower.
+
+5. Misses of run 15
+===================
+
+Run 15 carried the fixes of section 4 to GDS, and its routed database
+was judged by groups of sign-off checks (runs/15_closure.rst, section 7).
+The causes below were read from that run's reports and records; the
+fixes went into run 16.
+
+.. list-table:: Causes of run 15's misses
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Class
+     - Cause
+     - Fix
+   * - setup
+     - The worst path (u_aligner.coarse_fine to u_egress.egr_data) went
+       from +10.0 ps at global route to -18.6 ps on the final
+       extraction, a loss larger than the 10 ps margin that run 12's
+       17 ps loss had set.
+     - Global-route repair aims 25 ps above zero. The ECO stage repairs
+       setup on sign-off's own parasitics before the final route.
+   * - hold
+     - The ECO stage read hold at the fast corner only, while the worst
+       misses were at the slow corner (scan_in to the first flop of a
+       chain, -19.9 ps at SS), where the clock's insertion delay is
+       largest. Hold repair at global route aimed 5 ps above zero and
+       the fast corner ended 4.7 ps under it.
+     - The ECO stage reads and repairs hold at both corners, with delay
+       cells and an incremental route. Global-route repair aims 10 ps
+       above zero.
+   * - electrical
+     - 8 pins over the slew limit at SS that the placement and
+       global-route estimates had under it.
+     - The ECO stage runs slew and capacitance repair on sign-off's
+       parasitics, 5% under the limits.
+   * - ECO
+     - The incremental route of run 14 stopped on DRT-1231 at an
+       untouched pin beside the changed cells. The nets that keep their
+       wires carry no guides, so the router cannot move them when a new
+       wire needs their room.
+     - Every net within one row and 1 um of a changed cell is routed
+       again, a DRT-1231 reroutes every net of the stopped pin's cell,
+       and a route that does not end clean is replaced by a full
+       detailed route on the global route. The stage fails on any
+       marker left.
+   * - run time
+     - Detailed routing took 3 h 24 min, twice run 12's, with all 788
+       trunk nets under double spacing.
+     - Only trunk nets whose cells span 40 um or more keep the rule
+       (171 in run 16).
