@@ -312,9 +312,16 @@ signoff-run:
 POWER_TABLE ?= $(CURDIR)/build/signoff/mre/power/instances.tsv
 IR_OUT      ?= $(CURDIR)/build/ir/$(VARIANT)
 
+# The report and its picture join the hand-off views, and the manifest is
+# written again to list them.
 ir-report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_report.tcl RUN_LOG_NAME_STEM=7_5_ir_report \
 	  POWER_TABLE=$(POWER_TABLE) IR_OUT=$(IR_OUT) LIMITS=$(CURDIR)/signoff/mre.limits.toml
+	if [ -f $(VIEWS)/manifest.toml ]; then \
+	  cp $(IR_OUT)/ir_report.txt $(VIEWS)/mre_ir_report.txt && \
+	  cp $(IR_OUT)/ir_drop.png $(VIEWS)/mre_ir_drop.png && \
+	  $(PYTHON) flow/scripts/manifest.py write --views $(VIEWS) --source $(VIEWS_FROM) --run '$(RUN)'; \
+	fi
 
 # SLVT share, utilization, cell counts, skew and insertion delay
 final-checks:

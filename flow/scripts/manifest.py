@@ -25,6 +25,8 @@ CONTENT = {
     "mre_mbist.sdc": "Constraints of memory BIST at speed",
     "mre_pins.csv": "Pin order with edge, layer and position of every signal pin",
     "mre_bumps.csv": "Positions of the VDD and VSS bumps over the block",
+    "mre_ir_report.txt": "Static IR drop at 1.25 times the workload power (make ir-report)",
+    "mre_ir_drop.png": "Drop map of the die with the bump feed points (make ir-report)",
 }
 CORNERS = {"SS": "SS, 0.63 V, 100 C", "TT": "TT, 0.70 V, 25 C", "FF": "FF, 0.77 V, 0 C"}
 for corner, condition in CORNERS.items():
