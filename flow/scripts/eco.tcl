@@ -422,11 +422,15 @@ proc eco_detailed_route {iterations} {
 
 # The incremental route may stop on DRT-1231 or end with markers, since
 # the nets that keep their wires have no guides and cannot be moved out of
-# a new wire's way (seen on a small block). It gets a bounded number of
-# attempts and iterations. If it does not end clean, every wire is removed,
-# every guide put back, and the whole block is routed again on the global
-# route, which costs a full detailed route but leaves no stale wire.
-set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+# a new wire's way (seen on a small block). In run 16 it stopped on
+# DRT-1231 in all three attempts, each at another untouched flop pin, and
+# the full route that followed in the same session stalled at 6,654
+# markers, while a full route in a session of its own ended clean on the
+# small block. So by default every wire is removed, every guide put back,
+# and the whole block is routed again on the updated global route, which
+# costs one full detailed route but leaves no stale wire. With
+# ECO_ROUTE_ATTEMPTS above zero, the incremental route is tried first.
+set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 0}]
 set route_iters  [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 16}]
 set clean 0
 for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
@@ -464,7 +468,7 @@ if {!$clean} {
   }
   set saved [dict create]
   puts "eco: full detailed route on the global route, $destroyed wires removed"
-  elapsed "incremental route given up"
+  elapsed "wires removed"
   eco_detailed_route 64
   set markers [route_markers]
   puts "eco: full detailed route ended with $markers markers"

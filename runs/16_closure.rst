@@ -1,0 +1,106 @@
+..
+   =====================================================================
+   16_closure.rst    Run 16: make signoff from a fresh clone
+   =====================================================================
+
+===========================================
+Run 16: ``make signoff`` from a fresh clone
+===========================================
+
+1. Run
+======
+
+Run 16 is ``make signoff`` in a fresh clone of commit 293eafa, laid
+beside the locked limits, on a machine that held no earlier build. It
+carries run 15's fixes (runs/15_closure.rst) and three changes read from
+run 15's records (doc/design_review.rst, section 5): double spacing only
+on clock trunk nets whose cells span 40 um or more, global-route repair
+margins of 25 ps for setup and 10 ps for hold, and routing on 14 pinned
+threads.
+
+The ECO stage was rewritten while the run placed and routed. Three
+commits reached the clone by ``git pull`` before the ECO stage began,
+and no stage was run twice:
+
+.. table:: Changes that reached the clone during the run
+
+   ======== ============================================== ===================
+   Commit   Change                                         First stage to use it
+   ======== ============================================== ===================
+   e2d47d7  ECO stage: incremental route by default, slew   ECO
+            repair and hold at both corners on sign-off's
+            parasitics, DRT-1231 retries
+   196b929  ECO stage: bounded incremental attempts,        ECO
+            marker count, full detailed route on the
+            global route as the last resort
+   bb88c92  make ir-report copies its report into the       ir-report
+            hand-off views
+   ======== ============================================== ===================
+
+Before they landed, the ECO script was tried on the platform's small
+example block (a copy of the script with the block's own constraints,
+outside the repository). The trial found that a DRT-1231 pin name lost
+its escapes when read as a Tcl list, and that the incremental route
+there could end with markers while the script went on; both were fixed
+before the run reached the stage. The trial also saw the stage fail as
+it should: FLW-0945 on 4 markers left and FLW-0941 on unrouted nets.
+
+2. Synthesis to clock tree
+==========================
+
+Synthesis, placement and the tree are those of run 15, figure for
+figure: 94,383 cells in the top module, 96,533 placed cells at 54% of
+the core, setup +4.1 ps after placement, +2.30 ps and hold -0.59 ps
+after the tree with 2,441 hold cells. Only the trunk rule differs:
+
+.. code-block:: text
+
+   cts: 617 non-leaf clock nets under 40.0 um keep the default rule
+   cts: double spacing on 171 trunk nets
+
+The stages took 2 min 9 s (synthesis), 4 min 51 s (global placement),
+2 min 5 s (resize), 1 min 25 s (legalization) and 2 min 58 s (tree), on
+a machine about three times as fast as run 15's.
+
+3. Global route
+===============
+
+Global routing with its repair took 30 min 44 s. The route had no
+overflow (22.48% of the resources used) and 1,130,639 um of wire. Setup
+repair found 439 endpoints under its 25 ps margin and closed them by
+resizing 292 cells (246 to another Vt), cloning 8 and adding 5 buffers.
+Hold repair found 2,525 endpoints under its 10 ps margin and added
+2,790 buffers (run 15: 1,306 at 5 ps).
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   M2             1109401        407911           36.77%             0 /  0 /  0
+   M3             1557285        554908           35.63%             0 /  0 /  0
+   M4             1188746        305466           25.70%             0 /  0 /  0
+   M5             1327140        182276           13.73%             0 /  0 /  0
+   M6             1074228        174669           16.26%             0 /  0 /  0
+   M7             1015925          9947            0.98%             0 /  0 /  0
+   Total          7272725       1635177           22.48%             0 /  0 /  0
+
+4. Detailed route
+=================
+
+Detailed routing on 14 threads took 48 min 3 s at a peak of 22.7 GB and
+ended with no marker, after 946,384 um of wire:
+
+.. table:: Markers after each iteration
+
+   ========== ======== ======== ========
+   Iteration  Run 12   Run 15   Run 16
+   ========== ======== ======== ========
+   0          39,018   52,022   43,442
+   1          4,819    8,207    6,207
+   2          3,094    6,417    4,164
+   3          98       382      266
+   4 onward   2        12 to 0  44, 5, 2, 2, 0
+   ========== ======== ======== ========
+
+With the trunk rule on 171 nets instead of 788, the first iteration
+left 16% fewer markers than run 15's. The machines differ, so the two
+runs' times do not compare.
