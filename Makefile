@@ -64,7 +64,8 @@ final: route
 # database of VARIANT, for example
 #   make eco VARIANT=eco
 # With VARIANT other than ECO_FROM, that variant's stages are first copied,
-# so that the flow's own result stays as it is. eco.tcl repairs by sizing,
+# so that the flow's own result stays as it is, and the copied final
+# database is removed, so that a failed ECO leaves no final database. eco.tcl repairs by sizing,
 # buffers and Vt swaps and routes the touched nets again, and reads the
 # sign-off tool's extraction of ECO_FROM, which is made again unless
 # ECO_SPEF names a parasitics folder of that same database. ECO_SCRIPT=eco_vt
@@ -90,6 +91,7 @@ eco:
 	    cp -a $(WORK)/$$kind/asap7/mre/$(ECO_FROM) $(WORK)/$$kind/asap7/mre/$(VARIANT); \
 	  done; \
 	fi
+	rm -f $(WORK)/results/asap7/mre/$(VARIANT)/6_final.*
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_1_fill
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_$(ECO_SCRIPT) \
 	  ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef
