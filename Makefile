@@ -68,8 +68,11 @@ final: route
 # database is removed, so that a failed ECO leaves no final database. eco.tcl repairs by sizing,
 # buffers and Vt swaps and routes the touched nets again, and reads the
 # sign-off tool's extraction of ECO_FROM, which is made again unless
-# ECO_SPEF names a parasitics folder of that same database. ECO_SCRIPT=eco_vt
-# swaps Vt alone and keeps every wire. The ECO runs alone in make signoff,
+# ECO_SPEF names a parasitics folder of that same database. After its route,
+# eco_vt.tcl swaps Vt on the stage's own extraction, to mend the last
+# picoseconds that the new wires cost without another route (run 16: hold
+# -0.7 ps on one endpoint). ECO_SCRIPT=eco_vt swaps Vt alone and keeps
+# every wire. The ECO runs alone in make signoff,
 # so it takes the routing's thread count, fixed so that it gives the same
 # result on every run.
 ECO_FROM   ?= base
@@ -95,6 +98,10 @@ eco:
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_1_fill
 	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_$(ECO_SCRIPT) \
 	  ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef
+	if [ "$(ECO_SCRIPT)" = eco ]; then \
+	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	    ECO_VT_SPEF=$(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco.spef; \
+	fi
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds
 
 # =============================================================================

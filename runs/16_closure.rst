@@ -104,3 +104,65 @@ ended with no marker, after 946,384 um of wire:
 With the trunk rule on 171 nets instead of 788, the first iteration
 left 16% fewer markers than run 15's. The machines differ, so the two
 runs' times do not compare.
+
+5. ECO stage, first attempt
+===========================
+
+The ECO stage read sign-off's own SS and FF extraction of the routed
+database (``signoff run --only parasitics``, 8 min) with the flow's
+constraints of the built tree. Its slack before and after each repair,
+in its own session (new nets estimated from placement):
+
+.. code-block:: text
+
+   eco: before               setup  -27.08 ps on  50 endpoints, hold slow  -26.17 ps on   5, hold fast  -11.59 ps on  43
+   eco: after design repair  setup    3.94 ps on   0 endpoints, hold slow  -26.17 ps on   5, hold fast  -11.59 ps on  43
+   eco: after setup repair   setup   15.37 ps on   0 endpoints, hold slow  -26.17 ps on   5, hold fast  -11.59 ps on  43
+   eco: after hold repair    setup   15.37 ps on   0 endpoints, hold slow    0.02 ps on   0, hold fast    1.30 ps on   0
+   eco: 92 new, resized or moved cells (1 moved)
+   eco: 1065 cells beside them, 1879 nets to route again, 1788 wires removed
+
+Slew repair found 3 nets over the limit and mended them with one resize
+and 3 buffers, and that alone took setup from -27.08 ps to +3.94 ps: the
+setup misses lay behind those slow edges. Setup repair then swapped one
+cell's Vt, and hold repair added 88 delay cells. Hold repair reported
+RSZ-0064: its last 47 cells went into endpoints between 0 and 3 ps, and
+the worst, u_reset_sync.first_stage, stayed at +0.017 ps, since the
+flow's constraints time rst_n to that flop for hold while sign-off's
+functional mode does not.
+
+Global route to detailed route had lost more than the margins allowed
+for: setup from +25.0 ps at global route to -27.1 ps, hold from +10 ps
+to -26.2 ps at SS and -11.6 ps at FF, on sign-off's extraction. The
+setup loss sat on 3 nets whose slew the route pushed over the limit.
+
+The incremental route did not end:
+
+.. table:: Incremental route attempts
+
+   ======== ===================================================== ==========
+   Attempt  Stopped on                                            Session time
+   ======== ===================================================== ==========
+   1        DRT-1231, u_payload.low_q[316] SE, iteration 0 at 90%  12.5 min
+   2        DRT-1231, u_payload.low_q[500] SE, iteration 1         31.2 min
+   3        DRT-1231, u_ingress.slots[1].beat_q[307] D             51.0 min
+   ======== ===================================================== ==========
+
+Each stopped pin was on a flop that the ECO had not touched, and each
+retry removed the wires of every net on that flop (its clock leaf, its
+scan-enable branch and its data nets). The full detailed route that the
+script then ran in the same session reached 6,654 markers in its
+seventh iteration and kept that count to its 64th (2,155 shorts, 2,116
+spacing and 1,767 end-of-line markers, mostly on M2 and M3), and the
+stage failed on them (FLW-0945). Why the full route stalled there was
+not examined; on the small block a full route in a session of its own
+had ended clean, and one after an incremental attempt had not.
+
+The make target had copied the base variant's final database into the
+eco variant before the ECO, and the failed stage left that copy in
+place, so the next ``make signoff`` started the views from it. That was
+seen within two minutes and stopped; ``make eco`` now removes the copied
+final database first (commit 3eb8f18). The ECO stage now routes the
+whole block again on the updated global route by default (commit
+6527179), and run 16's ECO was made again from the base database with
+that script, with the same sign-off extraction (ECO_SPEF).

@@ -22,7 +22,13 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 
 set ::clock_tree_built 1
 source $::env(MRE_FLOW_SDC)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The final report's extraction by default; after the ECO stage's own
+# route, that stage's extraction (ECO_VT_SPEF)
+if {[info exists ::env(ECO_VT_SPEF)] && $::env(ECO_VT_SPEF) ne ""} {
+  read_spef $::env(ECO_VT_SPEF)
+} else {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 proc eco_report {when} {
   puts "eco: $when"
