@@ -166,3 +166,48 @@ final database first (commit 3eb8f18). The ECO stage now routes the
 whole block again on the updated global route by default (commit
 6527179), and run 16's ECO was made again from the base database with
 that script, with the same sign-off extraction (ECO_SPEF).
+
+6. ECO stage, as built
+======================
+
+The stage was made again from the base database with the same sign-off
+extraction. Its repairs were those of section 5, figure for figure (the
+session is deterministic at a fixed thread count). The wires of all
+104,591 routed nets were then removed, their global-route guides put
+back, and the whole block was routed again:
+
+.. table:: Full detailed route of the ECO
+
+   ========== =========
+   Iteration  Markers
+   ========== =========
+   0          43,318
+   1          6,284
+   2          4,309
+   3          240
+   4 onward   15, 3, 3, 0
+   ========== =========
+
+The route took 42.3 min of the 48.0 min session at a peak of 27.2 GB.
+The session's slack after it, on its own extraction with sign-off's via
+resistances and the flow's constraints:
+
+.. code-block:: text
+
+   eco: after                setup    1.82 ps on   0 endpoints, hold slow   -0.64 ps on   1, hold fast   -0.73 ps on   1
+
+The new wires cost hold 0.7 ps on one endpoint at each corner
+(u_leg.port_q[6] to u_header.entry[5].port_q[6] at FF). The stage now
+ends with Vt swaps on its own extraction (commit 312c825), which need no
+route. Here they were run on the ECO database with that script, before
+the final report and GDS, and swapped 2 cells to a slower Vt:
+
+.. code-block:: text
+
+   eco_vt before: setup +1.82 ps, hold slow -0.64 ps, hold fast -2.59 ps
+   eco_vt after:  setup +1.82 ps, hold slow +6.49 ps, hold fast +2.05 ps
+
+Both sessions read the same extraction, the route session once per
+corner and the Vt session once for both, yet they differ at the fast
+corner before the swaps (-2.59 ps against -0.73 ps); the cause was not
+examined. Sign-off's own figures are in section 7.

@@ -220,8 +220,26 @@ set_false_path -hold -from [get_clocks clk] -to $tap_result_inputs
 # =============================================================================
 
 if {$mre_mode eq "flow"} {
-    # The flow builds the functional reset tree; the test-mode bypass of the reset synchronizer is timed by sign-off in shift mode at 10 ns.
-    set_case_analysis 0 [get_ports test_mode]
+    # test_mode stays free so that repair buffers its net, but it is static for a whole test session, so it is bounded at the 10 ns shift period.
+    set_max_delay 10000 -from [get_ports test_mode]
+    # With test_mode free, rst_n also reaches the reset of every register through the synchronizer bypass, which sign-off times in shift mode at 10 ns.
+    set_max_delay 10000 -from [get_ports rst_n]
+    # The functional bound stays on the synchronizer's own input.
+    set reset_sync_input [lsearch -all -inline -glob [lmap pin $core_sync_inputs {get_full_name $pin}] u_reset_sync.*]
+    if {[llength $reset_sync_input] != 1} {
+        error "mre.sdc: no single reset synchronizer input among the first stages"
+    }
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports rst_n] -to [get_pins $reset_sync_input]
+    # scan_out only carries data while test_mode is high, when the tester reads it in the 10 ns shift cycle.
+    set_max_delay 10000 -to [get_ports scan_out*]
     # scan_en stays free so that shift paths get hold repair, but it only changes in the tester's 10 ns shift cycles, so its tree is built for that period and not for 1 ns.
     set_max_delay 10000 -from [get_ports scan_en]
+
+    if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+        # The built tree clocks each clock gate ahead of its registers by the gate's delay and the subtree below it, so until the tree exists the gates' clock pins are given that lead, and every register pin its own zero so that the lead stays off the gated registers. cts_repair.tcl removes both before timing the built tree.
+        set gate_lead 100
+        set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+        set_clock_latency 0 [all_registers -clock_pins]
+        set_clock_latency -$gate_lead [get_pins -of_objects $clock_gates -filter "lib_pin_name == CLK"]
+    }
 }
