@@ -102,7 +102,7 @@ eco:
 	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	    ECO_VT_SPEF=$(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco.spef; \
 	fi
-	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
 
 # =============================================================================
 # Continuous integration
