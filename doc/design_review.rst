@@ -373,3 +373,28 @@ fixes went into run 16.
        trunk nets under double spacing.
      - Only trunk nets whose cells span 40 um or more keep the rule
        (171 in run 16).
+
+Run 16 (runs/16_closure.rst, section 7) closed the classes above but
+two, whose causes are read so far as follows; their fixes are not yet
+made.
+
+.. list-table:: Causes of run 16's misses
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Class
+     - Cause
+     - Fix
+   * - ir
+     - VDD drops 2.68% in the column x = 230 um between the payload
+       macros, where a macro clock buffer and repair cells were placed;
+       run 12's worst node lay in the same column.
+     - Not yet made: keep cells out of that channel or strengthen the
+       supply there, then check with the signoff ir check.
+   * - clocks
+     - A gated-branch net of the tree (u_header.entry[2].template_clock)
+       drives 8 flops spread over 130 um from one BUFx12; 52 register
+       clock pins exceed 60 ps at TT.
+     - Not yet made: buffer such nets near their flops after the tree,
+       and keep the trunk rule off nets that drive flops.
+

@@ -211,3 +211,84 @@ Both sessions read the same extraction, the route session once per
 corner and the Vt session once for both, yet they differ at the fast
 corner before the swaps (-2.59 ps against -0.73 ps); the cause was not
 examined. Sign-off's own figures are in section 7.
+
+7. Sign-off
+===========
+
+The views were built from the ECO database in one session a corner
+(8 min), kept in views/ with a manifest naming run 16 (commit 2946f2f),
+and the signoff rows for slack, electrical, clocks and record were
+removed from the pending list of that commit. ``signoff run
+signoff/mre.toml -j 12 -D variant=eco --record`` then ran in the clone
+at that commit for 29.5 min:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 722 s
+   PASS  electrical   25 of 25 items passed, 716 s
+   FAIL  ir           1 of 2 items passed, 1016 s
+           fail drop/VDD: 2.6824 % (at most 2.4), 18.8 mV at wire15166 (230.202, 139.05)
+   PASS  rtl          7 of 7 items passed, 1335 s
+   FAIL  clocks       28 of 32 items passed, 1556 s
+           fail slew/func/TT: 146.54 ps (at most 60), u_header.entry[2].port_q[1]$_DFF_P_/CLK; 52 of 19466 pins over
+   PASS  routing      6 of 6 items passed, 1750 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mre (not signed off): 27 passed; failed: ir, clocks; not applicable: frozen, antenna, levels, faults, record
+
+The clocks item fails alike in all four modes. The worst slack of each
+mode and corner, from the run's own reports:
+
+.. table:: Signoff slack of run 16 (ps)
+
+   ======== ====== ====== ====== ====== ====== ======
+   Mode     Setup  Setup  Setup  Hold   Hold   Hold
+            SS     TT     FF     SS     TT     FF
+   ======== ====== ====== ====== ====== ====== ======
+   func     +1.8   +140.4 +183.6 +12.8  +8.4   +2.2
+   shift    +711.0 +795.9 +840.5 +12.8  +8.4   +2.2
+   capture  +1.8   +140.4 +183.6 +12.8  +8.4   +2.2
+   mbist    +1.8   +140.4 +183.6 +12.8  +8.4   +2.2
+   ======== ====== ====== ====== ====== ====== ======
+
+The ECO session's last figures on its own extraction (+1.82 ps setup)
+agree with signoff's to 0.02 ps.
+
+The two misses, as far as they were read:
+
+* ir: the worst VDD nodes lie in the column x = 230 um between the
+  payload macros, at y = 139 and 175 um, on the repair buffer wire15166,
+  the macro clock buffer clkbuf_macro_6, a clock dummy load and cells of
+  the payload bank's register file. Run 12's own IR report at 1.25 times
+  the workload had its worst node in the same column (230.0, 93.2). The
+  power is that of run 12 (122.4 mW against 122 mW), so the drop rose
+  with the cells that run 15's fixes put into that channel. VSS passes.
+* clocks: the worst pin hangs on clknet_4_12_0 of the gated branch
+  u_header.entry[2].template_clock, a BUFx12 that drives 8 pins spread
+  over 130.3 um with no leaf buffer near its flops. That net also
+  carries the trunk rule, since its name is not a leaf's. The other 51
+  pins were not traced. The tree is run 15's, whose clocks check never
+  reported.
+
+The project's checks on the same database: scan flush of all 16 chains,
+the reset checks, TAP and BIST, and the final checks (SLVT 6.1%, 105,840
+cells, 55.9% utilization with the macros) pass; the failing cases fail
+as they should. In the first pass the SLVT case could not run, because
+the ECO target had removed the copied final constraints; ``make eco``
+now writes them (do-6_final.sdc), and the case then failed on its SLVT
+database as it should. The IR report at 1.25 times the workload and the
+view checks were not run on run 16.
+
+8. Time
+=======
+
+.. table:: Time of make signoff, run 16 (15 cores)
+
+   ========================================== ==========
+   Step                                       Time
+   ========================================== ==========
+   Synthesis to the routed, reported database 1 h 41 min
+   ECO stage as built (extraction 8 min)      66 min
+   First ECO attempt, failed (section 5)      59 min
+   Views, one session a corner                8 min
+   signoff run, 12 jobs                       29.5 min
+   ========================================== ==========

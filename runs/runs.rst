@@ -38,6 +38,7 @@ own record, named in the last column.
    13   synthesis              n/a       n/a        n/a      n/a      n/a   12,771 um2 13_register_names.rst
    14   ECO route, stopped     +0.2 ps   0          +2.0 ps  n/a      193   n/a        14_eco.rst
    15   routed, signoff part   -18.6 ps  -0.20 ns   -19.9 ps 0        0     n/a        15_closure.rst
+   16   ECO, full signoff run  +1.8 ps   0          +2.2 ps  0        0     15,679 um2 16_closure.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -85,3 +86,10 @@ Run 15 is a fresh clone of 09d6975 built with make final, resumed twice
 after fixes (its record lists them). Its row gives signoff's figures on
 the routed database before the ECO stage: setup at SS in func, hold as
 the worse of all corners (SS), and the markers of the detailed route.
+
+Run 16 is ``make signoff`` in a fresh clone of 293eafa, with commits to
+the ECO stage pulled in before that stage ran (its record lists them).
+Its row gives the full signoff run's figures on the ECO stage's
+database: setup at SS and hold as the worst of all modes and corners
+(FF), signoff's extraction, and the cell area that signoff records. It
+ended in SIGNOFF FAIL on ir and clocks.

@@ -10,49 +10,42 @@ their MTU are cut into fragments with the header rewritten per fragment.
 Configuration and readback travel in band. The block is one flat level,
 `mre`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of run 15](runs/routed_r15.png)
+![Routed layout of run 16](runs/routed_r16.png)
 
-The picture shows run 15 after routing (before its ECO stage), M2 to M7
-of its GDS: the macro
+The picture shows run 16's ECO database (M2 to M7 of its GDS): the macro
 band along the north edge (root and register files, node group, payload
 banks, templates from west to east), the logic in the south band under
 the bus pins, and the M6 and M7 straps of the power grid across the die.
 
 ## Targets and results
 
-The figures below name the run that made them. Bench, coverage and
-mutant figures come from `signoff run signoff/mre.toml --only
-lock,design,bench,coverage,mutants` on the frozen RTL (commit 279b9d7 for
-the RTL, 4a27591 for the bench). The latest judged layout is run 12
-(runs/12_routing.rst), which ended in SIGNOFF FAIL; the fixes of its
-misses are in run 15 (runs/15_closure.rst), a fresh clone of 09d6975
-built with `make final`, whose flow figures are given where they exist.
-Run 15 was judged by `signoff run --only` on the checks routing, rtl,
-slack and electrical, before its ECO stage; the full run was not
-reached, so nothing here is signed off. Only SIGNOFF PASS would be signed off.
+The latest judged layout is run 16 (runs/16_closure.rst): `make signoff`
+in a fresh clone of commit 293eafa, with later commits to the ECO stage
+pulled in before that stage ran (the record lists them). The full
+`signoff run --record` on its ECO database, with the views, pending list
+and checks of commit 2946f2f, ended in **SIGNOFF FAIL** on two checks,
+ir and clocks; the other 27 checks passed, so the block is not signed
+off. Only SIGNOFF PASS would be. Bench, coverage and mutant figures come
+from the same run on the frozen RTL (commit 279b9d7).
 
-| Target | Limit | Result | Source |
+| Target | Limit | Result (run 16 unless named) | Source |
 |---|---|---|---|
-| Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | bench, test=workload |
-| First-copy latency | at most 14 cycles | 13 cycles | bench, test=latency |
-| Standard cells | about 100,000 planned; the size check allows 1.5 times that synthesized | 98,352 synthesized, 103,744 routed (run 12); 94,383 in the top module at synthesis, 102,937 placed (run 15) | signoff size, run 12; flow, run 15 |
-| Outline at RTL freeze | 2:1, 52% | core 345.6 x 172.8 um, die 349.92 x 177.12 um (die_area_um2 61,977.8), 51.5% | run 11 |
-| Setup, all modes, SS, signoff | 0 | -18.6 ps, 32 endpoints (func) before the ECO stage; run 12: -30.1 ps | run 15, signoff slack |
-| Hold, all modes and corners, signoff | 0 | -19.9 ps at SS (2 endpoints), -4.7 ps at FF (12) before the ECO stage; run 12: -10.5 ps at FF | run 15, signoff slack |
-| Setup and hold, flow's own figures | 0 | after the tree +2.3 ps and -0.6 ps; at global route +10.0 ps and +5.0 ps against margins of 10 and 5 ps | run 15, flow |
-| Slew | Liberty and SDC limits | 8 pins over at SS, worst 0.357 ns against 0.32; run 12: 97 | run 15, signoff electrical |
-| Bus-port register arrival | within 5% or 30 ps of the mean | within 17.5 ps at SS, 12.2 ps at FF | run 12, final checks |
-| SLVT share | at most 35% of cells | 6.0% (run 12); 5.3% placed (run 15) | run 12, final checks; run 15, flow |
-| Signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 power only | run 12 |
-| Detailed route | no marker | none; run 12: 2 M4 spacing markers at node SRAM pins | run 15, signoff routing |
-| Antenna | no violation | none | run 12, signoff antenna |
-| Equivalence, LVS, DRC, grid, placement, power, gate simulation | pass | pass | run 12, signoff |
-| Clock slew at TT | at most 60 ps | 73.4 ps on 9 of 19,471 register clock pins | run 12, signoff clocks |
-| Final netlist against the RTL | no difference | pass; run 12: 4,418 of 18,994 registers differed, flops named by re-chunked memory words | run 15, signoff rtl |
-| Static IR at the workload | at most 2.4% | VDD 2.23%, VSS 2.14% at 122 mW | run 12, signoff ir |
-| Static IR at 1.25x the workload | at most 3% | VDD 2.76%, VSS 2.22% at 99.2 mW, each macro at 1.25 times its specified figure | run 12, make ir-report |
-| RTL coverage | 90% lines and branches | 99.2% lines, 98.5% branches | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (seed 1); 29 of 30, 18 of 20 (seed 2) | signoff mutants |
+| Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
+| First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
+| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,912 synthesized; 105,840 routed (97,167 logic, 4,771 hold, 3,902 clock) | signoff size; final checks |
+| Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 55.9% with the macros | signoff goals; final checks |
+| Setup, all modes and corners | not negative | +1.8 ps (func, capture and mbist at SS) | signoff slack |
+| Hold, all modes and corners | not negative | +2.2 ps at FF, +12.8 ps at SS | signoff slack |
+| Slew, capacitance | Liberty and SDC limits | pass (run 15: 8 slew pins) | signoff electrical |
+| Clock slew at TT | at most 60 ps | **146.5 ps on 52 of 19,466 register clock pins** (run 12: 73.4 ps on 9) | signoff clocks |
+| SLVT share | at most 35% of cells | 6.1% | final checks |
+| Detailed route | no marker | none, after the ECO's full route | signoff routing |
+| Final netlist against the RTL | no difference | pass (24 of 61,338 points by 20,000 random cycles) | signoff rtl |
+| Equivalence, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 122.4 mW | signoff |
+| Static IR at the workload | at most 2.4% | **VDD 2.68%** (18.8 mV), VSS passes | signoff ir |
+| Static IR at 1.25x the workload | at most 3% | VDD 2.76%, VSS 2.22% at 99.2 mW (run 12); not yet made on run 16 | make ir-report |
+| RTL coverage | 90% lines and branches | pass (run 12 figures: 99.2% lines, 98.5% branches) | signoff coverage |
+| Mutants | 26 of 30, 14 of 20 in control | pass, one survivor listed | signoff mutants |
 
 ## Status
 
@@ -60,69 +53,65 @@ The RTL is frozen at commit 279b9d7, declared with commit 38a36b7, and
 the outline with it: 640 rows, a core of 345.6 x 172.8 um and a die of
 349.92 x 177.12 um (die_area_um2 = 61,977.8). Later RTL changes need a
 reason from a report, a review or a failing test. The planned size is
-100,000 cells, corrected from the first estimate of 50,000 by the trial
-synthesis, with scan chains of about 1,213 flops.
+100,000 cells, with scan chains of about 1,213 flops.
 
 Closed:
 
 * Specification, interface specification, integration notes and the
-  review table (doc/), with the causes of run 12's misses and their
-  fixes (doc/design_review.rst, section 4).
+  review table (doc/), with the causes of run 12's and run 15's misses
+  and their fixes (doc/design_review.rst, sections 4 and 5).
 * RTL of every unit, frozen, with CURSORS set to 8 from the trial
   synthesis (runs/cursor_count.rst).
-* Reference model and self-checking testbench: all twelve runs pass on the
-  RTL, including every review finding and the six second-review cases.
+* Reference model and self-checking testbench: every run passes on the
+  RTL and on the synthesized and final netlists (signoff bench, gatesim).
 * Constraints for the modes func, shift, capture and mbist, and the
-  sign-off configuration signoff/mre.toml.
-* Synthesis that keeps the RTL register name on every flop, with a check
-  that fails on a flop without one (runs/13_register_names.rst).
+  sign-off configuration signoff/mre.toml; signoff sdc, constrained and
+  exceptions pass on run 16.
+* Synthesis that keeps the RTL register name on every flop
+  (runs/13_register_names.rst); signoff rtl passes on run 16.
 * The layout flow from RTL to GDS: outline, macros, pins, grid, scan
   stitching by clock group, egress enable trees, clock tree with the
   macro clock pins on buffers of their own and double spacing on the
-  trunk, routing on M2 to M7, fill, GDS, hand-off views (one session a
-  corner, timed without driving cells) and a timing ECO stage.
-* The project's own checks on run 12's routed netlist: scan flush of all
-  16 chains, no unknown control output after reset, TAP and memory BIST.
-  The final checks pass (SLVT 6.0%).
-* The IR report at 1.25 times the workload power (make ir-report) reads
-  2.76% on VDD and 2.22% on VSS on run 12, against 3%
-  (runs/12_ir_report.rst).
-* Hand-off views of run 12, kept provisionally in views/ with a manifest
-  that names the run: abstract, Liberty at SS, TT and FF, the SDC of each
-  mode, pin order and bumps, with the GDS, netlist and SPEF as checksums.
-  `make check-views` passes on them: every pin of the pin order on its
-  edge, layer and position, and the SS model within 18.6 ps (1.86% of
-  the period) of the routed block at every clk port, with every budget
-  met (doc/integration.rst, sections 6 and 10).
+  long trunk, routing on M2 to M7, and an ECO stage that repairs slew,
+  setup and hold on sign-off's extraction, routes the block again and
+  ends with Vt swaps. On run 16 it took setup from -27.1 ps to +1.8 ps
+  and hold from -26.2 ps to +2.2 ps, and signoff slack, electrical and
+  routing pass.
+* The project's own checks on run 16's routed netlist: scan flush of all
+  16 chains, reset, TAP and memory BIST, and the final checks (SLVT 6.1%,
+  utilization, skew); their failing cases fail as they should.
+* Hand-off views of run 16 in views/ with a manifest that names the run:
+  abstract, Liberty at SS, TT and FF, the SDC of each mode, pin order and
+  bumps, with the GDS, netlist and SPEF as checksums. signoff rebuilt
+  passes on them.
 
 Open (each with its figure in signoff/pending):
 
-* Sign-off of run 15. Its detailed route ended with no marker after
-  3 h 24 min. On the routed database `signoff` passes routing and rtl,
-  and reads setup -18.6 ps, hold -19.9 ps at SS and 8 slew pins. The
-  Vt-swap ECO stage closes setup on the flow's extraction and leaves hold
-  at -13.1 ps at SS, which needs delay cells; the ECO variant, its views
-  and the full `make signoff` were not reached. `make signoff` has not
-  yet run end to end: run 12 took about 6.5 h in parts, and run 15's
-  route alone took 3 h 24 min.
-* Timing: signoff reads setup -30.1 ps at SS and hold -10.5 ps at FF
-  on run 12. The ECO with sizing, hold cells and an incremental route
-  reached +0.2 ps and +2.0 ps in its session on run 12's database and
-  193 route markers after two iterations, then stopped on DRT-1231 at an
-  untouched pin (runs/14_eco.rst). Until it completes a route, the ECO
-  stage of `make signoff` is run with `ECO_SCRIPT=eco_vt`, Vt swaps alone.
-* Clock slew: the macro clock buffers of run 15 are not yet judged by
-  the clocks check. Slew: 8 pins at SS on run 15, not yet traced.
+* Static IR on VDD: 2.68% against 2.4% at the workload, at the column
+  x = 230 um between the payload macros, where run 12 also had its worst
+  node. The channel needs its cells moved out or its supply reinforced;
+  not yet done.
+* Clock slew at TT: 146.5 ps on 52 register clock pins. The worst hangs
+  on a gated-branch net whose BUFx12 drives 8 flops spread over 130 um;
+  the other pins are not yet traced.
+* The ECO stage's incremental route stops on DRT-1231, so the stage
+  routes the whole block again (46 min on 14 threads).
+* The IR report at 1.25 times the workload and the view checks
+  (make ir-report, make check-views) were not run on run 16 in this
+  session; their last figures are run 12's.
+* Release 1.0 is not made: it needs SIGNOFF PASS.
 * Clock arrival spread: the gated branch of ingress slot 0 is built
-  unbalanced over two channels (34.7 ps early on run 12), which also
-  drew most of run 15's hold buffers at global route. Cloning its gate
-  for each channel is not yet done.
+  unbalanced over two channels; cloning its gate is not done.
 * Mutant survivors that no port check can reach are listed with their
   reasons in doc/verification.rst.
-* The kept views are run 12's. They are built again from the release run
-  (`make views VIEWS_FROM=... RUN=...`, then `make views-keep`), with the
-  IR report and its pictures, before the release; until then the
-  signoff rebuilt check passes only against run 12's database.
+
+`make signoff` time on run 16's machine (15 cores): synthesis to the
+routed, reported database 1 h 41 min (detailed route 48 min on 14
+threads); the ECO stage as built 66 min (sign-off extraction 8 min, ECO
+session with its full route 49 min, Vt swaps, final report and GDS
+9 min); views 8 min; the full signoff run 30 min on 12 jobs. That is
+about 3 h 25 min in all, without the failed first ECO attempt (59 min),
+and without the project checks, which ran beside the signoff run.
 
 ## Tools
 
@@ -186,4 +175,4 @@ Other targets:
 | signoff/ | Locked limits, sign-off configuration and open items |
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
-| views/ | Kept hand-off views and their manifest, provisionally from run 12 |
+| views/ | Kept hand-off views and their manifest, from run 16 |
