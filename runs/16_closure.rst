@@ -275,8 +275,21 @@ cells, 55.9% utilization with the macros) pass; the failing cases fail
 as they should. In the first pass the SLVT case could not run, because
 the ECO target had removed the copied final constraints; ``make eco``
 now writes them (do-6_final.sdc), and the case then failed on its SLVT
-database as it should. The IR report at 1.25 times the workload and the
-view checks were not run on run 16.
+database as it should.
+
+After the signoff run, on the same database:
+
+* ``make ir-report`` (1.25 times the workload, 99.7 mW) failed on VDD:
+  23.0 mV, 3.29% against 3%, at (230.2, 139.1), the column of the
+  signoff ir miss; VSS read 2.48% at (77.3, 132.8) and passes
+  (runs/ir_report_r16.txt, runs/ir_report_r16.png). Since it failed,
+  it did not copy itself into the views.
+* ``make check-views``: the abstract check passes (1,118 signal pins on
+  their edges, layers and positions, 49 bumps). The SS model meets every
+  port budget, but its port slack differs from the routed block's by up
+  to 20.8 ps (ing_data[34] setup, the model the more pessimistic),
+  2.08% of the period against the 2% bar, so the check fails (run 12:
+  18.6 ps). Both checks' failing cases fail as they should.
 
 8. Time
 =======

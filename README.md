@@ -43,7 +43,8 @@ from the same run on the frozen RTL (commit 279b9d7).
 | Final netlist against the RTL | no difference | pass (24 of 61,338 points by 20,000 random cycles) | signoff rtl |
 | Equivalence, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 122.4 mW | signoff |
 | Static IR at the workload | at most 2.4% | **VDD 2.68%** (18.8 mV), VSS passes | signoff ir |
-| Static IR at 1.25x the workload | at most 3% | VDD 2.76%, VSS 2.22% at 99.2 mW (run 12); not yet made on run 16 | make ir-report |
+| Static IR at 1.25x the workload | at most 3% | **VDD 3.29%**, VSS 2.48% at 99.7 mW | make ir-report |
+| Timing model against the routed block | within 2% of the period | **20.8 ps (2.08%)** at ing_data[34] setup; every port budget met | make check-views |
 | RTL coverage | 90% lines and branches | pass (run 12 figures: 99.2% lines, 98.5% branches) | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | pass, one survivor listed | signoff mutants |
 
@@ -96,9 +97,10 @@ Open (each with its figure in signoff/pending):
   the other pins are not yet traced.
 * The ECO stage's incremental route stops on DRT-1231, so the stage
   routes the whole block again (46 min on 14 threads).
-* The IR report at 1.25 times the workload and the view checks
-  (make ir-report, make check-views) were not run on run 16 in this
-  session; their last figures are run 12's.
+* The IR report at 1.25 times the workload reads VDD 3.29% against 3%
+  in the same column (runs/ir_report_r16.txt), and the SS timing model
+  differs from the routed block by 20.8 ps at one port against 20 ps
+  (make check-views); the abstract check passes.
 * Release 1.0 is not made: it needs SIGNOFF PASS.
 * Clock arrival spread: the gated branch of ingress slot 0 is built
   unbalanced over two channels; cloning its gate is not done.
