@@ -23,7 +23,7 @@ OPENROAD   = openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-flow ci-early ci-cases \
         check-names check-layout pins bumps \
-        early-ir congestion picture routed-picture views views-keep signoff signoff-run final-checks ir-report clean
+        early-ir clock-slew congestion picture routed-picture views views-keep signoff signoff-run final-checks ir-report clean
 
 all: final
 
@@ -179,6 +179,12 @@ bumps: floorplan
 
 $(RESULTS)/3_place.odb:
 	$(MAKE) place
+
+$(RESULTS)/4_cts.odb:
+	$(MAKE) cts
+
+clock-slew: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_slew.tcl RUN_LOG_NAME_STEM=4_9_clock_slew
 
 early-ir: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=3_7_ir_estimate \

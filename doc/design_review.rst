@@ -395,6 +395,9 @@ made.
      - A gated-branch net of the tree (u_header.entry[2].template_clock)
        drives 8 flops spread over 130 um from one BUFx12; 52 register
        clock pins exceed 60 ps at TT.
-     - Not yet made: buffer such nets near their flops after the tree,
-       and keep the trunk rule off nets that drive flops.
+     - After the tree, the flops of every tree net spanning 60 um or
+       more go on new leaf buffers by cluster, and no net that drives
+       flops gets the trunk rule. Tried to the tree stage in run 17
+       (worst estimated clock pin slew 102 to 69 ps at the slow corner);
+       not yet routed or judged.
 

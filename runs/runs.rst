@@ -39,6 +39,7 @@ own record, named in the last column.
    14   ECO route, stopped     +0.2 ps   0          +2.0 ps  n/a      193   n/a        14_eco.rst
    15   routed, signoff part   -18.6 ps  -0.20 ns   -19.9 ps 0        0     n/a        15_closure.rst
    16   ECO, full signoff run  +1.8 ps   0          +2.2 ps  0        0     15,679 um2 16_closure.rst
+   17   clock tree             +2.3 ps   0          -0.6 ps  n/a      n/a   n/a        17_clock_split.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -93,3 +94,7 @@ Its row gives the full signoff run's figures on the ECO stage's
 database: setup at SS and hold as the worst of all modes and corners
 (FF), signoff's extraction, and the cell area that signoff records. It
 ended in SIGNOFF FAIL on ir and clocks.
+
+Run 17 is a trial to the clock tree (make cts) with the long flop nets
+of the tree split onto new leaf buffers; its row gives the tree stage's
+own figures, as for run 11.

@@ -110,6 +110,92 @@ foreach entry $::macro_clock_pins {
 puts [format "cts: farthest macro clock pin %.1f um from its leaf buffer" $farthest]
 
 # ----------------------------------------------------------------------------
+# Long nets from tree buffers to flip-flops
+# ----------------------------------------------------------------------------
+
+# The builder leaves some nets of gated branches driving flops across the
+# die: in run 16 the u_header.entry[*].template_clock branches had 18 nets
+# whose BUFx12 drove 4 to 6 flops spread over 98 to 137 um, and their
+# clock pins reached 146.5 ps of slew at TT against 60 ps. Each flop pin
+# of a net that spans split_span_um or more goes to a new leaf buffer at
+# the centre of its cluster (pins within cluster_um of the cluster's
+# first pin), fed from that net.
+proc is_flop_clock {iterm} {
+  set master [[[$iterm getInst] getMaster] getName]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ([string match *DFF* $master] || [string match SDF* $master])}]
+}
+
+set split_span_um 60.0
+set cluster_um 20.0
+set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set split_count 0
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set flop_pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [centre_of [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[is_flop_clock $iterm]} {
+      lappend flop_pins [list $iterm $x $y]
+    }
+  }
+  if {$driver == "" || ![string match clkbuf* [$driver getName]] || [llength $flop_pins] == 0} {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $dbu}]
+  if {$span < $split_span_um} {
+    continue
+  }
+  incr split_nets
+  set first_split $split_count
+  set remaining $flop_pins
+  while {[llength $remaining] > 0} {
+    lassign [lindex $remaining 0] seed seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach pin $remaining {
+      lassign $pin iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_um * $dbu} {
+        lappend cluster $pin
+      } else {
+        lappend rest $pin
+      }
+    }
+    set remaining $rest
+    set sum_x 0
+    set sum_y 0
+    foreach pin $cluster {
+      incr sum_x [lindex $pin 1]
+      incr sum_y [lindex $pin 2]
+    }
+    set buffer [odb::dbInst_create $block $split_master "clkbuf_split_$split_count"]
+    set split_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $split_net
+    foreach pin $cluster {
+      [lindex $pin 0] connect $split_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    incr split_count
+  }
+  puts [format "cts: %-60s %6.1f um, %2d flops on %d new leaf buffers" [$net getName] $span [llength $flop_pins] [expr {$split_count - $first_split}]]
+}
+puts "cts: $split_nets long flop nets split onto $split_count leaf buffers"
+
+# ----------------------------------------------------------------------------
 # Constraints of the built tree
 # ----------------------------------------------------------------------------
 
@@ -179,6 +265,16 @@ foreach net [$block getNets] {
     continue
   }
   if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  # A net that drives flops is a leaf, whatever its name
+  set drives_flops 0
+  foreach iterm [$net getITerms] {
+    if {[is_flop_clock $iterm]} {
+      set drives_flops 1
+    }
+  }
+  if {$drives_flops} {
     continue
   }
   set xs {}
