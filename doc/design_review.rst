@@ -389,8 +389,11 @@ made.
      - VDD drops 2.68% in the column x = 230 um between the payload
        macros, where a macro clock buffer and repair cells were placed;
        run 12's worst node lay in the same column.
-     - Not yet made: keep cells out of that channel or strengthen the
-       supply there, then check with the signoff ir check.
+     - The rows of that channel begin 0.35 um east of an M5 strap pair
+       and are fed from the next pair 10.45 um in (run 18's record). A
+       single strap offset cannot serve all ten channel edges (run 18:
+       VDD estimate down 7%, VSS up 5%). Not yet made: a strap pair
+       inside each row end beside a macro.
    * - clocks
      - A gated-branch net of the tree (u_header.entry[2].template_clock)
        drives 8 flops spread over 130 um from one BUFx12; 52 register

@@ -40,6 +40,7 @@ own record, named in the last column.
    15   routed, signoff part   -18.6 ps  -0.20 ns   -19.9 ps 0        0     n/a        15_closure.rst
    16   ECO, full signoff run  +1.8 ps   0          +2.2 ps  0        0     15,679 um2 16_closure.rst
    17   clock tree             +2.3 ps   0          -0.6 ps  n/a      n/a   n/a        17_clock_split.rst
+   18   placement, early IR    n/a       n/a        n/a      n/a      n/a   n/a        18_strap_offset.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -98,3 +99,6 @@ ended in SIGNOFF FAIL on ir and clocks.
 Run 17 is a trial to the clock tree (make cts) with the long flop nets
 of the tree split onto new leaf buffers; its row gives the tree stage's
 own figures, as for run 11.
+
+Run 18 is a trial to placement and the early IR estimate with another
+M5 strap offset, which was not taken.

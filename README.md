@@ -88,13 +88,16 @@ Closed:
 
 Open (each with its figure in signoff/pending):
 
-* Static IR on VDD: 2.68% against 2.4% at the workload, at the column
-  x = 230 um between the payload macros, where run 12 also had its worst
-  node. The channel needs its cells moved out or its supply reinforced;
-  not yet done.
-* Clock slew at TT: 146.5 ps on 52 register clock pins. The worst hangs
-  on a gated-branch net whose BUFx12 drives 8 flops spread over 130 um;
-  the other pins are not yet traced.
+* Static IR on VDD: 2.68% against 2.4% at the workload, at the west
+  end of the rows of the east payload channel, which begin 0.35 um past
+  an M5 strap pair and are fed from the next one 10.45 um in. Another
+  strap offset alone does not serve every channel edge (run 18); a strap
+  pair inside each row end beside a macro is not yet made.
+* Clock slew at TT: 146.5 ps on 52 register clock pins, on 18 nets of
+  the template clock branches whose BUFx12 drove 4 to 6 flops over 98 to
+  137 um. The tree stage now splits such nets onto leaf buffers; tried
+  to the tree in run 17 (estimated worst 102 to 69 ps at the slow
+  corner), not yet routed or judged.
 * The ECO stage's incremental route stops on DRT-1231, so the stage
   routes the whole block again (46 min on 14 threads).
 * The IR report at 1.25 times the workload reads VDD 3.29% against 3%
