@@ -728,7 +728,12 @@ stop with ODB-0445. Once the tree's repair is done, every trunk net
 40 um or more gets double spacing on M2 to M7. Run 15 gave the rule to
 all 788 trunk nets, most of them short nets under the leaves' parents,
 and its detailed route took twice as long as run 12's; the long upper
-trunk, which runs beside long signal wires, keeps it. Clock gates are ``mre_clock_gate`` wrappers around
+trunk, which runs beside long signal wires, keeps it. A net that drives
+flops never gets the rule. Before the tree's repair, the flops of every
+tree net that spans 60 um or more go on new leaf buffers, one for each
+cluster of flops within 20 um: the builder left nets of the template
+clock branches driving 4 to 6 flops over up to 137 um, whose clock pins
+reached 146.5 ps of slew at TT in run 16. Clock gates are ``mre_clock_gate`` wrappers around
 ICGx1_ASAP7_75t_R, with the test enable driven by scan_en. The tck tree
 is small and is rooted at the tck pin on the west edge.
 

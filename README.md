@@ -158,7 +158,8 @@ Other targets:
 | `make do-STEP` | One ORFS step again from its saved input |
 | `make early-ir`, `congestion`, `picture` | Estimates and the layout picture of the placed design |
 | `make cts`, `route`, `final` | Clock tree, routing, fill and GDS |
-| `make eco VARIANT=eco` | Timing ECO on a copy of the routed database: Vt swaps that keep every wire by default, or `ECO_SCRIPT=eco` for sizing, hold cells and Vt swaps with an incremental route |
+| `make eco VARIANT=eco` | Timing ECO on a copy of the routed database, on sign-off's extraction: slew, setup and hold repair, the whole block routed again on the updated global route, then Vt swaps on the stage's own extraction; `ECO_SCRIPT=eco_vt` for Vt swaps alone, `ECO_ROUTE_ATTEMPTS=N` to try the incremental route first |
+| `make clock-slew` | Register clock pin slew after the tree, slow corner, placement parasitics |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and bumps into build/views, with a manifest of checksums; `VIEWS_FROM=` another run's results folder, `RUN=` its name |
 | `make views-keep` | Copies the small views and the manifest into views/ for a commit |
 | `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, and their failing cases |
