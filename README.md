@@ -147,7 +147,9 @@ other runs. A fresh clone of eb63698 failed ci-flow and ci-cases, because
 the egress enable trees' cells had no supply connection on the globally
 placed database; with that fixed, `.ci/run` with no HOME in a fresh
 clone of e1556b6 passed all five steps in 46 minutes, at low priority
-beside run 15's detailed route.
+beside run 15's detailed route. On run 16's machine, `.ci/run` with an
+empty HOME in a fresh clone of 93f168e passed all five steps in about
+30 minutes.
 `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
