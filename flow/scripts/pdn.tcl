@@ -52,7 +52,50 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # M5 to M7 straps stand in pairs far apart, so the buses keep their tracks
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 0.300
+set m5_offset 0.300
+set m5_pitch 10.8
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+
+# The M1 and M2 rails reach M5 only where a strap pair crosses their row.
+# A row that ends beside a macro is therefore fed from one side only, from
+# the last pair before its end. In run 16 the rows at the west end of the
+# east payload channel ran 10.5 um from their end to the first pair, and
+# the worst VDD drop of the block lay there (signoff ir 2.68%); the worst
+# VSS drop lay at the east end of the node channel, 10.4 um from a pair.
+# Each row end whose nearest pair inside the row lies more than a quarter
+# pitch away gets a pair of its own, 0.6 um inside the end, so that no
+# rail hangs more than 2.7 um beyond a strap. The pair stays clear of the
+# macro's pin edge and its halo.
+set m5_reach [expr {$m5_pitch / 4}]
+set m5_inset 0.6
+set m5_pair 0.312
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_ends [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
+set edge_straps {}
+foreach span [lsort -unique $row_ends] {
+  lassign $span left right
+  # pair k covers [core_left + offset - 0.06 + pitch*k, ... + m5_pair]
+  set first [expr {int(ceil(($left - $core_left - $m5_offset + 0.060) / $m5_pitch - 1e-9))}]
+  set last [expr {int(floor(($right - $core_left - $m5_offset + 0.060 - $m5_pair) / $m5_pitch + 1e-9))}]
+  set first_x [expr {$core_left + $m5_offset - 0.060 + $m5_pitch * $first}]
+  set last_x [expr {$core_left + $m5_offset - 0.060 + $m5_pitch * $last + $m5_pair}]
+  if {$first > $last || $first_x - $left > $m5_reach} {
+    lappend edge_straps [expr {$left + $m5_inset}]
+  }
+  if {$first > $last || $right - $last_x > $m5_reach} {
+    lappend edge_straps [expr {$right - $m5_inset - $m5_pair}]
+  }
+}
+foreach x [lsort -real -unique $edge_straps] {
+  # the offset is the centre of the VDD strap from the core's west edge
+  set offset [expr {$x + 0.060 - $core_left}]
+  utl::info FLW 950 [format "M5 pair at the row end %.3f um (offset %.3f um)" $x $offset]
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch \
+    -offset $offset -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.000
 
