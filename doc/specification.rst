@@ -680,7 +680,10 @@ counts as wide metal, which needs 72 nm of spacing.
 
 The south band carries the data path. The ingress registers, the skid
 buffer, admission and configuration lie in the west under the ingress
-pins. The cursor table, walker control and release lie in the centre.
+pins. Each input port's buffer stands beside its pin, so that the port
+carries a short stub and the chip's driver a small load; the wire from
+the buffer to the registers is repaired as any other net. The cursor
+table, walker control and release lie in the centre.
 The header builder, the aligner and the egress registers lie in the
 east under the egress pins, with the output and skid registers in a
 strip along the pins.
@@ -710,6 +713,21 @@ of the bus tracks on M5 to M7.
 The macro supply pins are horizontal M4 straps. M5 straps cross every
 macro at a pitch of 5.4 um or less to pick them up. M1 and M2 carry the
 row rails.
+
+The core's M5 strap pairs stand 10.8 um apart, and a row's rails reach
+M5 only where a pair crosses the row. A row that ends beside a macro is
+fed from one side only, from the last pair before its end, so each row
+end whose nearest pair lies more than 2.7 um (a quarter pitch) inside
+the row gets a pair of its own, 0.6 um inside its end. The grid script
+finds these ends from the rows as cut by the placed macros; with the
+frozen floorplan they are nine: both ends of the node channel, of the
+payload high halves' channel and of the template channel, the east ends
+of the channel beside the west column and of the payload low halves'
+channel, and the east end of the full-width rows below the band. In run
+16, without them, the worst VDD drop of the block (signoff ir 2.68%)
+lay at the west end of the payload high halves' channel, 10.5 um from
+the first pair, and the worst VSS drop at the east end of the node
+channel.
 
 8.2 Clock tree
 --------------

@@ -135,22 +135,10 @@ The test command is
 It runs the model's own tests, the testbench with mutants through
 `signoff`, the flow through global placement with the macro, supply and
 floorplan checks, `signoff run --early` on the placed database and the
-check cases, and ends with a line counting passed and failed steps. In
-a fresh clone of commit dd88f00 it passed all five steps in 41 minutes on
-8 threads, most of it synthesis and global placement of the full netlist.
-A fresh clone of 0ca8f9e failed ci-flow and ci-cases, because the
-floorplan check did not yet trace the chains through their end gates;
-with that fixed (6b90a52) all five steps passed again in the same clone,
-on its existing build. `.ci/run` with no HOME, in a fresh clone of
-0936624, then passed all five steps in 50 minutes on 8 threads beside
-other runs. A fresh clone of eb63698 failed ci-flow and ci-cases, because
-the egress enable trees' cells had no supply connection on the globally
-placed database; with that fixed, `.ci/run` with no HOME in a fresh
-clone of e1556b6 passed all five steps in 46 minutes, at low priority
-beside run 15's detailed route. On run 16's machine, `.ci/run` with an
-empty HOME in a fresh clone of 93f168e passed all five steps in about
-30 minutes.
-`.ci/run` installs pytest if needed and calls it.
+check cases, and ends with a line counting passed and failed steps.
+`.ci/run` with an empty HOME, in a fresh clone of commit 7e53efb, passed
+all five steps in 24 minutes on this machine, beside the placement of
+run 19. `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
 
