@@ -375,8 +375,8 @@ fixes went into run 16.
        (171 in run 16).
 
 Run 16 (runs/16_closure.rst, section 7) closed the classes above but
-two, whose causes are read so far as follows; their fixes are not yet
-made.
+two. Their causes, and a third found in the view checks, are listed
+below with their fixes, which run 19 judged (runs/19_signoff.rst).
 
 .. list-table:: Causes of run 16's misses
    :header-rows: 1
@@ -386,21 +386,29 @@ made.
      - Cause
      - Fix
    * - ir
-     - VDD drops 2.68% in the column x = 230 um between the payload
-       macros, where a macro clock buffer and repair cells were placed;
-       run 12's worst node lay in the same column.
-     - The rows of that channel begin 0.35 um east of an M5 strap pair
-       and are fed from the next pair 10.45 um in (run 18's record). A
-       single strap offset cannot serve all ten channel edges (run 18:
-       VDD estimate down 7%, VSS up 5%). Not yet made: a strap pair
-       inside each row end beside a macro.
+     - VDD drops 2.68% at the west end of the rows of the payload high
+       halves' channel. The rows there begin 0.35 um east of an M5
+       strap pair and are fed from the next pair 10.45 um in, from one
+       side only (run 18's record); VSS's worst node lies at the like
+       east end of the node channel. A single strap offset cannot serve
+       every channel edge (run 18).
+     - Each row end whose nearest strap pair lies more than 2.7 um
+       inside the row gets a pair 0.6 um inside its end (nine pairs).
+       Run 19: VDD 1.28%, VSS 1.83%.
    * - clocks
      - A gated-branch net of the tree (u_header.entry[2].template_clock)
        drives 8 flops spread over 130 um from one BUFx12; 52 register
        clock pins exceed 60 ps at TT.
      - After the tree, the flops of every tree net spanning 60 um or
        more go on new leaf buffers by cluster, and no net that drives
-       flops gets the trunk rule. Tried to the tree stage in run 17
-       (worst estimated clock pin slew 102 to 69 ps at the slow corner);
-       not yet routed or judged.
-
+       flops gets the trunk rule. Run 19: 25 nets split onto 46
+       buffers, worst clock pin 45.3 ps at TT.
+   * - timing model
+     - The SS model's port slack differs from the block's by up to
+       20.8 ps (ing_data[34] setup). The placer drew 269 of the 567
+       input port buffers towards their loads, up to 151 um from the
+       pin, so those ports drove up to 36 fF of wire, which the model
+       lumps into the pin's capacitance.
+     - Each input port's buffer moves to its pin after global
+       placement, and the resizer repairs the net behind it. Run 19:
+       largest difference 3.9 ps.

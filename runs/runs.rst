@@ -41,6 +41,7 @@ own record, named in the last column.
    16   ECO, full signoff run  +1.8 ps   0          +2.2 ps  0        0     15,679 um2 16_closure.rst
    17   clock tree             +2.3 ps   0          -0.6 ps  n/a      n/a   n/a        17_clock_split.rst
    18   placement, early IR    n/a       n/a        n/a      n/a      n/a   n/a        18_strap_offset.rst
+   19   ECO, release run       +2.5 ps   0          +1.2 ps  0        0     15,841 um2 19_signoff.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -102,3 +103,10 @@ own figures, as for run 11.
 
 Run 18 is a trial to placement and the early IR estimate with another
 M5 strap offset, which was not taken.
+
+Run 19 is ``make signoff`` in a fresh clone of 7e53efb, in one go. Its
+row gives the signoff figures on the ECO stage's database, as for run
+16. Every check of its own signoff run passed but for the two pending
+rows of run 16 that it left with nothing to hold and the committed views
+of run 16, and the release run on the same database, with those
+mended, gave the verdict in its record.

@@ -1,0 +1,110 @@
+..
+   =====================================================================
+   release_notes.rst    Release notes of the mre block
+   =====================================================================
+
+==========================
+Rennes-MRE release notes
+==========================
+
+1. Release 1.0
+==============
+
+Release 1.0 is the layout of run 19 (runs/19_signoff.rst): ``make
+signoff`` in a fresh clone of commit 7e53efb, beside the locked
+limits, in one go, and its ECO stage's database (variant ``eco``). The
+RTL is the one frozen at commit 279b9d7. ``signoff run
+signoff/mre.toml --release`` on that database, in a checkout of
+commit 684530c, which holds run 19's views, record and pending list,
+ended in SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels
+and faults had nothing to judge. It took 27.5 min on 14 jobs.
+
+The release is main at the commit that adds these notes. Its flow is
+that of 7e53efb; the commits after 7e53efb change only documents, the
+kept views (the IR report joined them after the release run), the
+sign-off record and the pending list.
+
+2. Results
+==========
+
+The figures below are the release run's and the project's checks', at SS, TT and FF in the four
+modes func, shift, capture and mbist.
+
+.. table:: Sign-off figures of release 1.0 (run 19)
+
+   ================================ =========================================
+   Item                             Result
+   ================================ =========================================
+   Setup                            +2.5 ps (func, capture, mbist at SS)
+   Hold                             +1.2 ps at FF, +9.5 ps at TT, +12.1 ps
+                                    at SS
+   Clock slew at TT                 45.3 ps, at most 60
+   Port register skew (clk)         29.7 ps at SS, at most 50
+   Slew and capacitance             no pin over its limit
+   Static IR at the workload        VDD 1.28%, VSS 1.83%, at most 2.4%
+   Static IR at 1.25 times          VDD 1.52%, VSS 1.63%, at most 3%
+   Power at the workload            123.5 mW at TT
+   Routing, DRC, LVS, equivalence   pass
+   Cells                            106,859 (97,523 logic, 5,403 hold,
+                                    3,933 clock), 13 macros
+   Egress throughput at peak load   436.2 Gb/s, at least 400
+   ================================ =========================================
+
+3. Views
+========
+
+The views were built by ``make views`` from run 19's ECO database and
+are listed with their checksums in views/manifest.toml, which names
+the run and the commit that built them (database SHA-256
+94b151c692122ee4168249f5f2b05d3657b98d3ac84f4ab31aea2b3f20751246). The kept views are committed under views/.
+The layout, netlist and parasitics are not kept in the repository;
+``make views`` rebuilds them from the database, and their checksums
+are those below. The three SPEF files are equal, because the kit has
+one set of extraction rules.
+
+.. table:: Views of release 1.0
+
+   ================= =========== ================================================================ ====
+   File              Bytes       SHA-256                                                          Kept
+   ================= =========== ================================================================ ====
+   mre.gds           160,766,320 9c4a5b0e7227639ea9b1daaf7480bc2de179130765d747871e1c87a382f60534 no
+   mre.lef           185,873     8e02b58a54b3acf501830cfa117c280c7a31b3cf6ff2f52442aba6e4e316998e yes
+   mre.sdc           11,663      43874b9690274a013d388ac000c52745547eeb9c70fc3612500e03cb9b87cc17 yes
+   mre.v             14,652,720  6e465274c4ae8fb45ba298c6bf229425f425a840dc429ec0b4e893fb26124310 no
+   mre_FF.lib        900,159     f0ade6fc96a19379737c19d467b1c8eee0ce5a61fafdea009d3d94d62e1db2ed yes
+   mre_FF.spef       199,703,718 e4bf7296b1c1240162155145d1c1fb7d8c9810b44323da9db13d3c03a25de36c no
+   mre_SS.lib        902,646     fb289674d28ee0b4b57117586cf8b97cbd3ede535a0b92c75378d2d165a5a3ba yes
+   mre_SS.spef       199,703,718 e4bf7296b1c1240162155145d1c1fb7d8c9810b44323da9db13d3c03a25de36c no
+   mre_TT.lib        901,049     15a038e9a3f1b5b65baef7e6637d6f97a57c200866ab6fb2847c881c37a9cd1f yes
+   mre_TT.spef       199,703,718 e4bf7296b1c1240162155145d1c1fb7d8c9810b44323da9db13d3c03a25de36c no
+   mre_bumps.csv     1,052       6e553804270ac4d3f9fe50b0e8f9e485ca66e78a3b54e4851d848e5026648c16 yes
+   mre_capture.sdc   321         a43460fba6b3de70666f25b6dfb54c6adb52a70d2fc90f5f6dde094a6045797b yes
+   mre_func.sdc      309         63862ed2169748a4c83feb29f2bf03a6177d0799f1e52287da775b52eb1536e4 yes
+   mre_ir_drop.png   22,320      a6f17c7ae666b3d97aa244b17ba2395b9b1c2b82da990148aace1dbed274117e yes
+   mre_ir_report.txt 2,401       f3043fb157b4aa12fe9b286699a6b50fbbb9df31c3f2f61294a89ab1fa00b32e yes
+   mre_mbist.sdc     321         864b4d185925650f71a92a4974fddf49183cf34d53b50b148f754974b54e3302 yes
+   mre_pins.csv      33,839      d6755accd9104fd470c5f41dc8febd37568aeed1076f03704c225238022c78a0 yes
+   mre_shift.sdc     312         40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
+   ================= =========== ================================================================ ====
+
+The view checks (``make check-views``) pass on these views, and each
+damaged copy fails its check. Sign-off's rebuilt check found the kept
+abstract, models, constraints, pin order and bumps equal to those just
+built.
+
+4. Open items and known limits
+==============================
+
+One own item stays open in signoff/pending: the ECO stage routes the
+whole block again (43 min on 14 threads) instead of only the touched
+nets, because its incremental route stopped on DRT-1231 on run 16.
+
+The ECO stage's Vt step reads its extraction once for both corners, and
+read the fast corner's hold at -3.06 ps where the ECO session had read
++0.14 ps on the same extraction (run 19). Its 23 swaps to a slower Vt
+can only add hold slack, and sign-off judged the result, but the step
+chooses its swaps from that reading. A fix is not in the released
+flow.
+
+The known limits of the views are listed in the Rennes-MRE integration
+notes, section 11.

@@ -10,42 +10,43 @@ their MTU are cut into fragments with the header rewritten per fragment.
 Configuration and readback travel in band. The block is one flat level,
 `mre`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of run 16](runs/routed_r16.png)
+![Routed layout of run 19](runs/routed_r19.png)
 
-The picture shows run 16's ECO database (M2 to M7 of its GDS): the macro
-band along the north edge (root and register files, node group, payload
-banks, templates from west to east), the logic in the south band under
-the bus pins, and the M6 and M7 straps of the power grid across the die.
+The picture shows run 19's ECO database, released as 1.0 (M2 to M7 of
+its GDS): the macro band along the north edge (root and register files,
+node group, payload banks, templates from west to east), the logic in
+the south band under the bus pins, and the M6 and M7 straps of the
+power grid across the die.
 
 ## Targets and results
 
-The latest judged layout is run 16 (runs/16_closure.rst): `make signoff`
-in a fresh clone of commit 293eafa, with later commits to the ECO stage
-pulled in before that stage ran (the record lists them). The full
-`signoff run --record` on its ECO database, with the views, pending list
-and checks of commit 2946f2f, ended in **SIGNOFF FAIL** on two checks,
-ir and clocks; the other 27 checks passed, so the block is not signed
-off. Only SIGNOFF PASS would be. Bench, coverage and mutant figures come
-from the same run on the frozen RTL (commit 279b9d7).
+Release 1.0 is run 19 (runs/19_signoff.rst): `make signoff` in a fresh
+clone of commit 7e53efb, in one go. `signoff run --release` on its ECO
+database, in a checkout of commit 684530c with run 19's views, record
+and pending list, ended in **SIGNOFF PASS** (30 checks passed, four
+with nothing to judge). The block is signed off. The figures below are that run's
+(doc/release_notes.rst). Bench, coverage and mutant figures come from
+the same run on the frozen RTL (commit 279b9d7).
 
-| Target | Limit | Result (run 16 unless named) | Source |
+| Target | Limit | Result (run 19) | Source |
 |---|---|---|---|
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
-| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,912 synthesized; 105,840 routed (97,167 logic, 4,771 hold, 3,902 clock) | signoff size; final checks |
-| Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 55.9% with the macros | signoff goals; final checks |
-| Setup, all modes and corners | not negative | +1.8 ps (func, capture and mbist at SS) | signoff slack |
-| Hold, all modes and corners | not negative | +2.2 ps at FF, +12.8 ps at SS | signoff slack |
-| Slew, capacitance | Liberty and SDC limits | pass (run 15: 8 slew pins) | signoff electrical |
-| Clock slew at TT | at most 60 ps | **146.5 ps on 52 of 19,466 register clock pins** (run 12: 73.4 ps on 9) | signoff clocks |
-| SLVT share | at most 35% of cells | 6.1% | final checks |
+| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,912 synthesized; 106,859 routed (97,523 logic, 5,403 hold, 3,933 clock) | signoff size; final checks |
+| Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.2% with the macros | signoff goals; final checks |
+| Setup, all modes and corners | not negative | +2.5 ps (func, capture and mbist at SS) | signoff slack |
+| Hold, all modes and corners | not negative | +1.2 ps at FF, +9.5 ps at TT, +12.1 ps at SS | signoff slack |
+| Slew, capacitance | Liberty and SDC limits | pass, worst slew 292 ps against 320 ps | signoff electrical |
+| Clock slew at TT | at most 60 ps | 45.3 ps (run 16: 146.5 ps) | signoff clocks |
+| Port register skew | at most 50 ps | 29.7 ps at SS | signoff clocks |
+| SLVT share | at most 35% of cells | 5.9% | final checks |
 | Detailed route | no marker | none, after the ECO's full route | signoff routing |
-| Final netlist against the RTL | no difference | pass (24 of 61,338 points by 20,000 random cycles) | signoff rtl |
-| Equivalence, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 122.4 mW | signoff |
-| Static IR at the workload | at most 2.4% | **VDD 2.68%** (18.8 mV), VSS passes | signoff ir |
-| Static IR at 1.25x the workload | at most 3% | **VDD 3.29%**, VSS 2.48% at 99.7 mW | make ir-report |
-| Timing model against the routed block | within 2% of the period | **20.8 ps (2.08%)** at ing_data[34] setup; every port budget met | make check-views |
-| RTL coverage | 90% lines and branches | pass (run 12 figures: 99.2% lines, 98.5% branches) | signoff coverage |
+| Final netlist against the RTL | no difference | pass (23 of 61,338 points by 20,000 random cycles) | signoff rtl |
+| Equivalence, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 123.5 mW | signoff |
+| Static IR at the workload | at most 2.4% | VDD 1.28%, VSS 1.83% (run 16: VDD 2.68%) | signoff ir |
+| Static IR at 1.25x the workload | at most 3% | VDD 1.52%, VSS 1.63% at 101.0 mW | make ir-report |
+| Timing model against the routed block | within 2% of the period | 3.9 ps (0.39%); every port budget met | make check-views |
+| RTL coverage | 90% lines and branches | pass | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | pass, one survivor listed | signoff mutants |
 
 ## Status
@@ -58,65 +59,53 @@ reason from a report, a review or a failing test. The planned size is
 
 Closed:
 
-* Specification, interface specification, integration notes and the
-  review table (doc/), with the causes of run 12's and run 15's misses
-  and their fixes (doc/design_review.rst, sections 4 and 5).
+* Specification, interface specification, integration notes, release
+  notes and the review table (doc/), with the causes of the misses of
+  runs 12, 15 and 16 and their fixes (doc/design_review.rst, sections 4
+  and 5).
 * RTL of every unit, frozen, with CURSORS set to 8 from the trial
   synthesis (runs/cursor_count.rst).
 * Reference model and self-checking testbench: every run passes on the
   RTL and on the synthesized and final netlists (signoff bench, gatesim).
 * Constraints for the modes func, shift, capture and mbist, and the
-  sign-off configuration signoff/mre.toml; signoff sdc, constrained and
-  exceptions pass on run 16.
-* Synthesis that keeps the RTL register name on every flop
-  (runs/13_register_names.rst); signoff rtl passes on run 16.
-* The layout flow from RTL to GDS: outline, macros, pins, grid, scan
-  stitching by clock group, egress enable trees, clock tree with the
-  macro clock pins on buffers of their own and double spacing on the
-  long trunk, routing on M2 to M7, and an ECO stage that repairs slew,
-  setup and hold on sign-off's extraction, routes the block again and
-  ends with Vt swaps. On run 16 it took setup from -27.1 ps to +1.8 ps
-  and hold from -26.2 ps to +2.2 ps, and signoff slack, electrical and
-  routing pass.
-* The project's own checks on run 16's routed netlist: scan flush of all
-  16 chains, reset, TAP and memory BIST, and the final checks (SLVT 6.1%,
-  utilization, skew); their failing cases fail as they should.
-* Hand-off views of run 16 in views/ with a manifest that names the run:
-  abstract, Liberty at SS, TT and FF, the SDC of each mode, pin order and
-  bumps, with the GDS, netlist and SPEF as checksums. signoff rebuilt
-  passes on them.
+  sign-off configuration signoff/mre.toml.
+* The layout flow from RTL to GDS: outline, macros, pins, a grid with
+  strap pairs at the far row ends beside the macros, scan stitching by
+  clock group, input port buffers at their pins, egress enable trees, a
+  clock tree with the macro clock pins and the long flop nets on leaf
+  buffers of their own and double spacing on the long trunk, routing on
+  M2 to M7, and an ECO stage that repairs slew, setup and hold on
+  sign-off's extraction, routes the block again and ends with Vt swaps.
+* Sign-off of run 19 in all four modes at SS, TT and FF
+  (runs/signoff.csv recorded from it), the project's own checks on its
+  routed netlist (scan flush of all 16 chains, reset, TAP and memory
+  BIST, final checks), and its hand-off views in views/ with their
+  checks and the IR report at 1.25 times the workload.
+* Release 1.0 of run 19's database, with its views and checksums
+  (doc/release_notes.rst).
 
-Open (each with its figure in signoff/pending):
+Open:
 
-* Static IR on VDD: 2.68% against 2.4% at the workload, at the west
-  end of the rows of the east payload channel, which begin 0.35 um past
-  an M5 strap pair and are fed from the next one 10.45 um in. Another
-  strap offset alone does not serve every channel edge (run 18); a strap
-  pair inside each row end beside a macro is not yet made.
-* Clock slew at TT: 146.5 ps on 52 register clock pins, on 18 nets of
-  the template clock branches whose BUFx12 drove 4 to 6 flops over 98 to
-  137 um. The tree stage now splits such nets onto leaf buffers; tried
-  to the tree in run 17 (estimated worst 102 to 69 ps at the slow
-  corner), not yet routed or judged.
-* The ECO stage's incremental route stops on DRT-1231, so the stage
-  routes the whole block again (46 min on 14 threads).
-* The IR report at 1.25 times the workload reads VDD 3.29% against 3%
-  in the same column (runs/ir_report_r16.txt), and the SS timing model
-  differs from the routed block by 20.8 ps at one port against 20 ps
-  (make check-views); the abstract check passes.
-* Release 1.0 is not made: it needs SIGNOFF PASS.
+* The ECO stage's incremental route stops on DRT-1231 (run 16), so the
+  stage routes the whole block again (43 min on 14 threads in run 19);
+  listed in signoff/pending.
+* The ECO stage's Vt step reads its extraction once for both corners
+  and read the fast corner's hold 3.2 ps below the ECO session's
+  reading of the same extraction in run 19. Reading it for each corner
+  agreed with sign-off on run 16's database; that fix is not in the
+  released flow.
+* Setup (+2.5 ps) and hold (+1.2 ps) margins are thin.
 * Clock arrival spread: the gated branch of ingress slot 0 is built
   unbalanced over two channels; cloning its gate is not done.
 * Mutant survivors that no port check can reach are listed with their
   reasons in doc/verification.rst.
 
-`make signoff` time on run 16's machine (15 cores): synthesis to the
-routed, reported database 1 h 41 min (detailed route 48 min on 14
-threads); the ECO stage as built 66 min (sign-off extraction 8 min, ECO
-session with its full route 49 min, Vt swaps, final report and GDS
-9 min); views 8 min; the full signoff run 30 min on 12 jobs. That is
-about 3 h 25 min in all, without the failed first ECO attempt (59 min),
-and without the project checks, which ran beside the signoff run.
+`make signoff` took 3 h 59 min for run 19 on this machine (15 cores):
+1 h 44 min to the routed, reported database (global route 33 min,
+detailed route 39 min on 14 threads), 51 min for the ECO stage with
+its full route, 12 min for the views, 42 min for the signoff run on 8
+jobs (beside a second signoff run), and 30 min for the final checks,
+the IR report, the project checks and the view checks.
 
 ## Tools
 
@@ -171,4 +160,4 @@ Other targets:
 | signoff/ | Locked limits, sign-off configuration and open items |
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
-| views/ | Kept hand-off views and their manifest, from run 16 |
+| views/ | Kept hand-off views and their manifest, from run 19 |
