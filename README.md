@@ -125,9 +125,8 @@ It runs the model's own tests, the testbench with mutants through
 `signoff`, the flow through global placement with the macro, supply and
 floorplan checks, `signoff run --early` on the placed database and the
 check cases, and ends with a line counting passed and failed steps.
-`.ci/run` with an empty HOME, in a fresh clone of commit 7e53efb, passed
-all five steps in 24 minutes on this machine, beside the placement of
-run 19. `.ci/run` installs pytest if needed and calls it.
+`.ci/run` with an empty HOME, in a fresh clone of commit 10d8f68 (release
+1.0), passed all five steps in 20 minutes on this machine. `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
 
