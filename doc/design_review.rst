@@ -15,7 +15,8 @@ before any design work, in two rounds that each looked for failing
 cases. Each round worked concrete cases through the plan, recomputed
 its budgets and kept only faults that it could show with a failing
 case. Rows R1 to R14 come from the first round and rows R15 to R20
-from the second. Every finding held. The plan, with its fixes, became
+from the second. Every finding held. Rows R21 to R25 come from the
+review of the release 1.1 plan (section 6). The plan, with its fixes, became
 the Rennes-MRE block specification, and the fixes seen at the ports
 are stated in the Rennes-MRE interface specification.
 
@@ -412,3 +413,70 @@ below with their fixes, which run 19 judged (runs/19_signoff.rst).
      - Each input port's buffer moves to its pin after global
        placement, and the resizer repairs the net behind it. Run 19:
        largest difference 3.9 ps.
+
+6. Review of the release 1.1 plan
+=================================
+
+The plan of release 1.1 (spare cells in the base, an ECO stage that
+routes only what it touches, and a trial metal-only change) was read
+against the flow of release 1.0 and the sign-off checks, looking for
+failing cases. Each finding below changed the plan. The runs named in
+the last column are recorded under runs/.
+
+.. list-table:: Review findings of the release 1.1 plan
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - Spare flops with a tied clock pin are unclocked registers.
+       check_setup reports them, and the constrained check fails in
+       every mode, CI's early run included. An early run on a trial
+       placement whose spare flop clock pins a script fault had left
+       unconnected showed it: 166 register clock pins without a clock
+       in each of the four modes.
+     - Spare flops join the register clock net after global placement,
+       before the tree, so that the tree takes them as sinks, with D
+       tied low. They are DFFHQNx1, a non-scan master, because the scan
+       stitching takes every SDF* cell and the floorplan check fails a
+       scan flop on no chain.
+     - constrained and clocks in the release run (run 21) and in CI's
+       early run
+   * - R22
+     - The ECO stage's full route after failed incremental attempts in
+       the same session stalled at 6,654 markers in run 16. A repeat
+       would end ``make signoff`` with no database after about 4.5 h.
+     - The edited database is written before the first route. The
+       incremental route is bounded by iterations and time, and the
+       fallback full route runs in a fresh session from the edited
+       database.
+     - The ECO stage's log in the release run's record (run 21)
+   * - R23
+     - The first ``make signoff`` of a new release compares its views
+       with the committed views of the last release, so rebuilt fails,
+       and record fails on figures that moved.
+     - The release closes as release 1.0 did. The run's views, record
+       and pending list are committed, then ``signoff run --release``
+       on the same database must pass.
+     - The release run of 1.1 (run 21)
+   * - R24
+     - A spare check that requires every spare to be tied and unloaded
+       fails on any later ECO database that uses spares, so the next
+       metal-only change could not sign off.
+     - A spare counts as used once an input leaves its tie net or its
+       output is loaded. The rules apply to free spares, and used ones
+       are listed by name.
+     - The spare check and its failing cases, on the release database
+       and on the trial change (run 22)
+   * - R25
+     - A trial ECO built with ``make eco`` starts from the variant's
+       5_route.odb, which loses the timing ECO's cells and Vt swaps, so
+       a frozen check against the released database reports them
+       changed, and its Vt step changes base layers.
+     - The trial starts from a copy of the released 6_final.odb and its
+       SDC, and runs only the edit and the incremental route.
+     - The trial's frozen run (run 22)

@@ -786,6 +786,83 @@ reset, the tables hold test patterns. ing_credit_init then stays high
 until the next core reset and its root sweep, so no packet can be
 replicated by a test pattern.
 
+8.5 Spare cells
+---------------
+
+The base carries spare cells, so that a functional fix found in the
+chip's verification can be made in metal only. They are placed in
+modules of 20 cells after global placement, legalized and routed with
+the rest of the block. Every spare instance's name begins with
+``spare_``, and a module's cells share the prefix ``spare_mNN``.
+
+The mix of a module covers what a fix of control logic needs: an
+inversion or a buffer on a net, a gate of two inputs of either
+polarity, an and-or or or-and term, a parity term, a select, and a
+register. The table below gives one module.
+
+.. table:: Cells of one spare module
+
+   ======== ================ ===== ===================================
+   Kind     Master           Count Inputs
+   ======== ================ ===== ===================================
+   inv      INVx2, INVx3     2, 1  tie-low net
+   buf      BUFx2, BUFx4     1, 1  tie-low net
+   nand2    NAND2x1          2     tie-low net
+   nor2     NOR2x1           2     tie-high net
+   and2     AND2x2           1     tie-low net
+   or2      OR2x2            1     tie-high net
+   aoi22    AOI22x1          1     tie-low net
+   oai22    OAI22x1          1     tie-high net
+   xor2     XOR2x1           1     tie-low net
+   xnor2    XNOR2x1          1     tie-low net
+   ao22     AO22x1           1     tie-low net (AO22 serves as MUX2)
+   dff      DFFHQNx1         2     D on the tie-low net, CLK on clk
+   tie      TIELOx1, TIEHIx1 1, 1  none
+   ======== ================ ===== ===================================
+
+All are LVT cells (suffix _ASAP7_75t_L), like the logic. The x2 to x4
+drives let a used spare drive a local net of a few loads without a
+buffer of its own. Both tie nets carry loads, and a fix that needs a
+constant 1 (a NAND2 used as an inverter) finds it in the module.
+Spare gate outputs are left open. Gates and tie cells are marked
+do-not-touch, so that repair neither sizes nor removes them. The flops
+are left unmarked, because the tree builder stops on a marked sink
+(ODB-0370).
+
+A spare flop with its clock pin tied would be an unclocked register,
+which the constrained check fails in every mode. The spare flops
+therefore join the register clock net after global placement, before
+the tree is built, and become sinks of the tree like any register.
+They are DFFHQNx1, a non-scan master, because the scan stitching takes
+every SDF* cell. A spare flop used by an ECO is on no scan chain, so
+its logic is not covered by scan and the scan flush does not see it.
+
+The modules stand on a lattice that has a point within 20 um
+(Manhattan) of every point of the core, rows of points 20 um apart
+with points 40 um apart in each and every other row shifted by 20 um.
+A point is kept where a legal site outside the placement blockages
+lies within 6 um of it. Where
+the lattice leaves a sample of the rows more than 21 um from every
+module, which happens in the channels between the macros, a module is
+added at the site that covers most of the samples still uncovered.
+The spare check then holds every placed logic cell within 30 um
+(Manhattan, centre to centre) of a free spare of each kind, and the
+margin of 9 um is left for the spread of a module's cells and their
+legalization. On run 19's placement the script gave 83 modules (63 on
+the lattice, 20 in the channels), 1,660 cells of 193.6 um2, or 1.7% of
+the logic cells and 0.3% of the core area, and the worst distance of a
+logic cell to a spare of one kind was 26.7 um after legalization.
+
+A spare counts as used once any of its inputs is off its tie net or
+its output is loaded. The spare check of the final database (``make
+spare-check``) lists the used spares by name and applies its rules to
+the free ones only: each kind has free spares, every logic cell is
+within 30 um of a free spare of each kind, every input of a free spare
+is tied (a flop's clock pin excepted, which must be on a clock net),
+no free spare's output is loaded, no spare gate is on a clock or scan
+net, and no spare flop is a scan flop. It therefore still passes on a
+later ECO database that uses some of the spares.
+
 9. Open items
 =============
 
