@@ -33,7 +33,7 @@ set slvt_bar 35.0
 
 # Fill, tap and decap cells are physical only and are not counted as cells.
 set counts [dict create L 0 R 0 SL 0]
-set kinds [dict create logic 0 hold 0 clock 0 macro 0 physical 0]
+set kinds [dict create logic 0 hold 0 clock 0 spare 0 macro 0 physical 0]
 set logic_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -50,7 +50,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set logic_area [expr {$logic_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    dict incr kinds spare
+  } elseif {[string match hold* [$inst getName]]} {
     dict incr kinds hold
   } elseif {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
     dict incr kinds clock
@@ -66,9 +68,9 @@ if {$cells == 0} {
   error "final checks: no standard cells found"
 }
 set slvt [expr {100.0 * [dict get $counts SL] / $cells}]
-puts [format "final: %d cells: %d logic, %d hold, %d clock; %d macros; %d physical only" \
+puts [format "final: %d cells: %d logic, %d hold, %d clock, %d spare; %d macros; %d physical only" \
   $cells [dict get $kinds logic] [dict get $kinds hold] [dict get $kinds clock] \
-  [dict get $kinds macro] [dict get $kinds physical]]
+  [dict get $kinds spare] [dict get $kinds macro] [dict get $kinds physical]]
 puts [format "final: LVT %.1f%%, RVT %.1f%%, SLVT %.1f%% (bar %.0f%%)" \
   [expr {100.0 * [dict get $counts L] / $cells}] [expr {100.0 * [dict get $counts R] / $cells}] \
   $slvt $slvt_bar]
