@@ -323,7 +323,9 @@ signoff-run:
 	signoff run signoff/mre.toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT)
 
 # Static IR drop at 1.25 times the power that the signoff run's power check
-# found in the workload window. The report and its picture go to IR_OUT.
+# found in the workload window, with the macros counted at their specified
+# figures and at Liberty plus specified power. The report and its picture
+# go to IR_OUT.
 POWER_TABLE ?= $(CURDIR)/build/signoff/mre/power/instances.tsv
 IR_OUT      ?= $(CURDIR)/build/ir/$(VARIANT)
 
@@ -382,6 +384,7 @@ project-cases: dft-netlist
 	tests/cases/slvt_over/run.sh $(RESULTS) $(DFT_WORK)/slvt_over $(ORFS) run
 	tests/cases/ir_overload/run.sh $(POWER_TABLE) $(DFT_WORK)/ir_overload $(ORFS) run
 	tests/cases/ir_bump_columns/run.sh $(POWER_TABLE) $(DFT_WORK)/ir_bump_columns "$(DIE)" $(ORFS) run
+	tests/cases/ir_macro_missing/run.sh $(POWER_TABLE) $(DFT_WORK)/ir_macro_missing $(ORFS) run
 
 # Every check runs, and the closing line counts them
 project-checks:

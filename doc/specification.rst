@@ -643,6 +643,17 @@ and FIGURE power_window_end_ns. After the ring is full, ingress
 carries 24 beats in 1,856 cycles (section 6.3), and an average over
 the whole run would understate the ingress activity about 75 times.
 
+The kit's macro views carry a power of their own, which the signoff
+power check adds to the figures above. The drop at 1.25 times the
+workload is therefore judged for two countings of the macros: the
+specified counting, with each macro at its figure above in place of its
+Liberty power, and the added counting, with the Liberty power plus that
+figure. Both must meet the 3% limit on each rail, and the larger drop
+of each rail is the figure handed over. On run 19's database the
+macros' views give them 42.6 mW at the workload, so the added counting
+carries 154.3 mW against 101.0 mW and gives the larger drop on both
+rails (integration notes, section 9).
+
 6.8 Scan and memory BIST
 ------------------------
 

@@ -3,6 +3,7 @@
 # =============================================================================
 
 # Run as: klayout -zz -r ir_picture.py -rd folder=DIR -rd feeds=FILE -rd supply=V -rd bar=PCT
+#         [-rd counting_VDD=NAME -rd counting_VSS=NAME]
 import csv
 import os
 
@@ -97,7 +98,11 @@ for panel, net in enumerate(("VDD", "VSS")):
         frame(layer("bump", 0x000000, 0), x - PAD / 2, base + y - PAD / 2, x + PAD / 2, base + y + PAD / 2, 0.8)
         box(layer("bump_centre", 0x000000, 0), x - 1.2, base + y - 1.2, x + 1.2, base + y + 1.2)
     frame(layer("die", 0x000000, 0), 0, base, width, base + height, 1.0)
-    label(f"{net}  worst {worst[net]:.2f}%", 0, base + height + 4)
+    counting = globals().get(f"counting_{net}")
+    caption = f"{net}  worst {worst[net]:.2f}%"
+    if counting:
+        caption += f"  ({counting} counting)"
+    label(caption, 0, base + height + 4)
 
 # Legend
 legend_x = width + 12

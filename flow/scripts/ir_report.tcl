@@ -1,18 +1,14 @@
 # =============================================================================
-# ir_report.tcl    Static IR drop at 1.25 times the workload power
+# ir_report.tcl    Static IR drop at 1.25 times the workload, two countings
 # =============================================================================
 
 set scale      [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.25}]
-set macro_mode [expr {[info exists ::env(MACRO_POWER)] ? $::env(MACRO_POWER) : "specified"}]
 set bar_pct    3.0
 set supply     0.70
 set table      $::env(POWER_TABLE)
 set odb_file   [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(RESULTS_DIR)/6_final.odb"}]
 set out_dir    $::env(IR_OUT)
 
-if {$macro_mode ni {specified added}} {
-  error "ir report: MACRO_POWER must be specified or added, not $macro_mode"
-}
 foreach file [list $table $odb_file $::env(LIMITS)] {
   if {![file exists $file]} {
     error "ir report: $file missing"
@@ -49,41 +45,54 @@ foreach inst [$block getInsts] {
   set by_name([string map {\\ {}} [$inst getName]]) $inst
 }
 
-# A macro takes its specified figure in place of its Liberty power, or with
-# MACRO_POWER=added on top of it, as the signoff power check counts it
+# Each row keeps the database name, the table power and, for a macro, its
+# specified figure, so that both countings can be set from it
 set stream [open $table]
 gets $stream header
 if {$header != "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
   error "ir report: unexpected header in $table: $header"
 }
-set count 0
-set total 0.0
-set macro_total 0.0
+set rows {}
+set macro_rows 0
+set table_total 0.0
+set macro_table_total 0.0
+set macro_specified_total 0.0
 while {[gets $stream line] >= 0} {
   lassign [split $line \t] name cell internal switching leakage watts
   if {![info exists by_name($name)]} {
     error "ir report: $name of the power table is not in the database"
   }
-  set inst $by_name($name)
+  if {![string is double -strict $watts]} {
+    error "ir report: unreadable power in $table: $line"
+  }
+  set specified ""
   if {[info exists macro_mw($cell)]} {
     set specified [expr {$macro_mw($cell) * 1e-3}]
-    set watts [expr {$macro_mode == "added" ? $watts + $specified : $specified}]
-    set macro_total [expr {$macro_total + $watts}]
+    set macro_table_total [expr {$macro_table_total + $watts}]
+    set macro_specified_total [expr {$macro_specified_total + $specified}]
+    incr macro_rows
   }
-  set watts [expr {$scale * $watts}]
-  set_pdnsim_inst_power -inst [$inst getName] -power $watts
-  if {$watts > 0.0} {
-    set loaded([$inst getName]) $watts
-  }
-  set total [expr {$total + $watts}]
-  incr count
+  lappend rows [list [$by_name($name) getName] $watts $specified]
+  set table_total [expr {$table_total + $watts}]
 }
 close $stream
+set count [llength $rows]
 if {$count == 0} {
   error "ir report: $table holds no instance"
 }
-puts [format "ir report: %d instances, %.1f mW at %.2f times the window's power (macros %.1f mW before scaling)" \
-  $count [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}]]
+
+# A macro without its row would drop out of both countings
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[info exists macro_mw([[$inst getMaster] getName])]} {
+    incr macro_count
+  }
+}
+if {$macro_count == 0 || $macro_rows != $macro_count} {
+  error "ir report: $table holds $macro_rows of the $macro_count macros with a \[power.macro_mw\] figure"
+}
+puts [format "ir report: %d instances, %.1f mW in the table (macros %.1f mW), specified macro figures %.1f mW" \
+  $count [expr {$table_total * 1e3}] [expr {$macro_table_total * 1e3}] [expr {$macro_specified_total * 1e3}]]
 
 # ----------------------------------------------------------------------------
 # Feed points
@@ -171,52 +180,96 @@ proc macro_near {x y} {
   return [format "%.1f um from %s" $best_distance $best]
 }
 
+# The specified counting puts each macro at its [power.macro_mw] figure in
+# place of its Liberty power, as the specification counts the workload. The
+# added counting takes the Liberty power plus that figure, as the signoff
+# power check does. Every rail of both must meet the bar.
+set countings {specified added}
 set failed 0
-set results {}
-foreach {net volts} [list VDD $supply VSS 0.0] {
-  set voltage_file $out_dir/$net.voltage.csv
-  analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $voltage_file \
-    -error_file $out_dir/$net.rpt
-
-  # Worst drop over every instance pin of the net, then the worst loads
-  set in [open $voltage_file]
-  gets $in
-  set worst -1.0
-  set pins 0
-  set sum 0.0
-  array unset inst_drop
-  while {[gets $in line] >= 0} {
-    lassign [split $line ,] inst terminal layer x y voltage
-    set drop [expr {abs($volts - $voltage)}]
-    set sum [expr {$sum + $drop}]
-    incr pins
-    if {$drop > $worst} {
-      set worst $drop
-      set worst_x $x
-      set worst_y $y
+foreach counting $countings {
+  file mkdir $out_dir/$counting
+  set total 0.0
+  set macro_total 0.0
+  array unset loaded
+  foreach row $rows {
+    lassign $row name watts specified
+    if {$specified != ""} {
+      set watts [expr {$counting == "added" ? $watts + $specified : $specified}]
+      set macro_total [expr {$macro_total + $scale * $watts}]
     }
-    if {[info exists loaded($inst)] && (![info exists inst_drop($inst)] || $drop > [lindex $inst_drop($inst) 0])} {
-      set inst_drop($inst) [list $drop $x $y]
+    set watts [expr {$scale * $watts}]
+    set_pdnsim_inst_power -inst $name -power $watts
+    if {$watts > 0.0} {
+      set loaded($name) $watts
+    }
+    set total [expr {$total + $watts}]
+  }
+  set power($counting) [list $total $macro_total]
+  puts [format "ir report: %s counting, %.1f mW at %.2f times the window's power (macros %.1f mW)" \
+    $counting [expr {$total * 1e3}] $scale [expr {$macro_total * 1e3}]]
+
+  foreach {net volts} [list VDD $supply VSS 0.0] {
+    set voltage_file $out_dir/$counting/$net.voltage.csv
+    file delete $voltage_file
+    analyze_power_grid -net $net -vsrc $out_dir/$net.vsrc -voltage_file $voltage_file \
+      -error_file $out_dir/$counting/$net.rpt
+    if {![file exists $voltage_file]} {
+      error "ir report: analyze_power_grid wrote no $voltage_file"
+    }
+
+    # Worst drop over every instance pin of the net, then the worst loads
+    set in [open $voltage_file]
+    gets $in
+    set worst -1.0
+    set pins 0
+    set sum 0.0
+    array unset inst_drop
+    while {[gets $in line] >= 0} {
+      lassign [split $line ,] inst terminal layer x y voltage
+      set drop [expr {abs($volts - $voltage)}]
+      set sum [expr {$sum + $drop}]
+      incr pins
+      if {$drop > $worst} {
+        set worst $drop
+        set worst_x $x
+        set worst_y $y
+      }
+      if {[info exists loaded($inst)] && (![info exists inst_drop($inst)] || $drop > [lindex $inst_drop($inst) 0])} {
+        set inst_drop($inst) [list $drop $x $y $loaded($inst)]
+      }
+    }
+    close $in
+    if {$pins == 0} {
+      error "ir report: $voltage_file holds no pin voltage"
+    }
+    set ranked {}
+    foreach inst [array names inst_drop] {
+      lappend ranked [concat [list $inst] $inst_drop($inst)]
+    }
+    set ranked [lrange [lsort -real -decreasing -index 1 $ranked] 0 9]
+
+    set pct [expr {100.0 * $worst / $supply}]
+    set verdict [expr {$pct > $bar_pct ? "FAIL" : "pass"}]
+    if {$pct > $bar_pct} {
+      incr failed
+    }
+    puts [format "ir report: %s %s worst drop %.1f mV, %.2f%% of %.2f V, %s (bar %.1f%%), at (%.2f, %.2f) %s" \
+      $counting $net [expr {$worst * 1e3}] $pct $supply $verdict $bar_pct $worst_x $worst_y [macro_near $worst_x $worst_y]]
+    set result($counting,$net) [list $worst $pct [expr {$sum / $pins}] $worst_x $worst_y $verdict $ranked]
+  }
+}
+
+# Hand-off counting of each rail, whose voltages the picture shows
+foreach net {VDD VSS} {
+  set handoff($net) [lindex $countings 0]
+  foreach counting $countings {
+    if {[lindex $result($counting,$net) 0] > [lindex $result($handoff($net),$net) 0]} {
+      set handoff($net) $counting
     }
   }
-  close $in
-  if {$pins == 0} {
-    error "ir report: $voltage_file holds no pin voltage"
-  }
-  set ranked {}
-  foreach inst [array names inst_drop] {
-    lappend ranked [concat [list $inst] $inst_drop($inst)]
-  }
-  set ranked [lrange [lsort -real -decreasing -index 1 $ranked] 0 9]
-
-  set pct [expr {100.0 * $worst / $supply}]
-  set verdict [expr {$pct > $bar_pct ? "FAIL" : "pass"}]
-  if {$pct > $bar_pct} {
-    incr failed
-  }
-  puts [format "ir report: %s worst drop %.1f mV, %.2f%% of %.2f V, %s (bar %.1f%%), at (%.2f, %.2f) %s" \
-    $net [expr {$worst * 1e3}] $pct $supply $verdict $bar_pct $worst_x $worst_y [macro_near $worst_x $worst_y]]
-  lappend results [list $net $worst $pct [expr {$sum / $pins}] $worst_x $worst_y $verdict $ranked]
+  file copy -force $out_dir/$handoff($net)/$net.voltage.csv $out_dir/$net.voltage.csv
+  lassign $result($handoff($net),$net) worst pct
+  puts [format "ir report: hand-off %s %.1f mV, %.2f%% (%s counting)" $net [expr {$worst * 1e3}] $pct $handoff($net)]
 }
 
 # ----------------------------------------------------------------------------
@@ -233,36 +286,55 @@ proc project_path {path} {
   return $path
 }
 
+set meaning(specified) "specified figure in place of its Liberty power"
+set meaning(added)     "Liberty power plus its specified figure"
+
 set out [open $out_dir/ir_report.txt w]
 puts $out "Static IR drop of mre at [format %.2f $scale] times the workload power"
 puts $out "Written by flow/scripts/ir_report.tcl (make ir-report)."
 puts $out ""
 puts $out [format "%-14s %s" "Database" [project_path $odb_file]]
-puts $out [format "%-14s %s (%d instances)" "Power table" [project_path $table] $count]
-puts $out [format "%-14s %.1f mW, %.2f times each cell's table power and each macro's %s" \
-  "Power" [expr {$total * 1e3}] $scale \
-  [expr {$macro_mode == "added" ? "table power plus its specified figure" : "specified figure"}]]
+puts $out [format "%-14s %s (%d instances, %.1f mW, macros %.1f mW)" "Power table" [project_path $table] $count \
+  [expr {$table_total * 1e3}] [expr {$macro_table_total * 1e3}]]
+puts $out [format "%-14s %.2f times each cell's table power, with each macro counted two ways" "Power" $scale]
 puts $out [format "%-14s %d VDD and %d VSS points on the M9 straps under %d VDD and %d VSS bumps" \
   "Feed points" $feeds(VDD) $feeds(VSS) [llength $bumps(VDD)] [llength $bumps(VSS)]]
 puts $out [format "%-14s %s" "Solve" \
   "analyze_power_grid on the routed grid, platform resistances, M8 and M9 from final_rc.tcl"]
-puts $out [format "%-14s %.1f%% of %.2f V on each rail" "Bar" $bar_pct $supply]
+puts $out [format "%-14s %.1f%% of %.2f V on each rail in each counting" "Bar" $bar_pct $supply]
 puts $out ""
-puts $out [format "%-5s %10s %8s %12s %-18s %s" Rail "Worst (mV)" "Percent" "Mean (mV)" "At (um)" "Nearest macro"]
-foreach result $results {
-  lassign $result net worst pct mean x y verdict ranked
-  puts $out [format "%-5s %10.1f %7.2f%% %12.2f %-18s %s" $net [expr {$worst * 1e3}] $pct [expr {$mean * 1e3}] \
-    [format "(%.1f, %.1f)" $x $y] [macro_near $x $y]]
+puts $out [format "%-10s %10s %12s  %s" Counting "Power (mW)" "Macros (mW)" "Each macro at"]
+foreach counting $countings {
+  lassign $power($counting) total macro_total
+  puts $out [format "%-10s %10.1f %12.1f  %s" $counting [expr {$total * 1e3}] [expr {$macro_total * 1e3}] \
+    $meaning($counting)]
 }
-foreach result $results {
-  lassign $result net worst pct mean x y verdict ranked
+puts $out ""
+puts $out [format "%-10s %-5s %10s %8s %10s %-18s %-7s %s" Counting Rail "Worst (mV)" "Percent" "Mean (mV)" \
+  "At (um)" Result "Nearest macro"]
+foreach counting $countings {
+  foreach net {VDD VSS} {
+    lassign $result($counting,$net) worst pct mean x y verdict
+    puts $out [format "%-10s %-5s %10.1f %7.2f%% %10.2f %-18s %-7s %s" $counting $net [expr {$worst * 1e3}] $pct \
+      [expr {$mean * 1e3}] [format "(%.1f, %.1f)" $x $y] $verdict [macro_near $x $y]]
+  }
+}
+puts $out ""
+puts $out "Hand-off figure: the larger drop of each rail over both countings"
+puts $out [format "%-5s %10s %8s %-10s %10s" Rail "Worst (mV)" "Percent" Counting "Power (mW)"]
+foreach net {VDD VSS} {
+  lassign $result($handoff($net),$net) worst pct
+  puts $out [format "%-5s %10.1f %7.2f%% %-10s %10.1f" $net [expr {$worst * 1e3}] $pct $handoff($net) \
+    [expr {[lindex $power($handoff($net)) 0] * 1e3}]]
+}
+foreach net {VDD VSS} {
   puts $out ""
-  puts $out "Worst loads on $net"
+  puts $out "Worst loads on $net, $handoff($net) counting"
   puts $out [format "  %9s %-18s %10s  %s" "Drop (mV)" "At (um)" "Power (uW)" "Instance"]
-  foreach row $ranked {
-    lassign $row inst drop px py
+  foreach row [lindex $result($handoff($net),$net) 6] {
+    lassign $row inst drop px py watts
     puts $out [format "  %9.2f %-18s %10.3f  %s" [expr {$drop * 1e3}] [format "(%.1f, %.1f)" $px $py] \
-      [expr {$loaded($inst) * 1e6}] [string map {\\ {}} $inst]]
+      [expr {$watts * 1e6}] [string map {\\ {}} $inst]]
   }
 }
 puts $out ""
@@ -276,7 +348,8 @@ foreach macro $macros {
 }
 close $boxes
 if {[catch {exec -ignorestderr klayout -zz -r $::env(FLOW_DIR)/scripts/ir_picture.py -rd folder=$out_dir \
-      -rd feeds=$feed_file -rd supply=$supply -rd bar=$bar_pct} message]} {
+      -rd feeds=$feed_file -rd supply=$supply -rd bar=$bar_pct \
+      -rd counting_VDD=$handoff(VDD) -rd counting_VSS=$handoff(VSS)} message]} {
   puts "ir report: picture not drawn: $message"
   incr failed
 }

@@ -7,9 +7,10 @@
 # The feed points of the bump array are written for the die, every VDD bump
 # east of the middle of the die is taken out, and ir_report.tcl is run with
 # that list through the flow's run target, which is given as the remaining
-# arguments. A single column is not enough: without the column nearest the
-# middle, run 12 read 2.77% on VDD against 2.76% with it, because the M8 and
-# M9 mesh carries the current on to the next column.
+# arguments. VDD must fail in both countings. A single column is not enough:
+# without the column nearest the middle, run 12 read 2.77% on VDD against
+# 2.76% with it, because the M8 and M9 mesh carries the current on to the
+# next column.
 
 set -uo pipefail
 
@@ -39,11 +40,16 @@ echo "ir bump case: $removed VDD feed points east of x = $width / 2 um taken out
   POWER_TABLE="$table" IR_OUT="$work" IR_FEEDS="$work/feeds.csv" LIMITS="$root/signoff/mre.limits.toml" \
   > "$work/ir_report.log" 2>&1
 status=$?
-grep "^ir report:" "$work/ir_report.log" | tail -4
+grep "^ir report:" "$work/ir_report.log" | tail -9
 
-if [ $status -ne 0 ] && grep -q "^ir report: VDD .* FAIL (bar" "$work/ir_report.log" && grep -q "^ir report: FAIL" "$work/ir_report.log"; then
-  echo "PASS ir bump case: the IR report fails without the eastern VDD bumps"
+missing=""
+for counting in specified added; do
+  grep -q "^ir report: $counting VDD worst drop .* FAIL (bar" "$work/ir_report.log" || missing="$missing $counting"
+done
+
+if [ $status -ne 0 ] && [ -z "$missing" ] && grep -q "^ir report: FAIL" "$work/ir_report.log"; then
+  echo "PASS ir bump case: the IR report fails without the eastern VDD bumps in both countings"
   exit 0
 fi
-echo "FAIL ir bump case: the IR report did not fail without the eastern VDD bumps (exit $status)"
+echo "FAIL ir bump case: the IR report did not fail without the eastern VDD bumps (exit $status, VDD passed in:${missing:- none})"
 exit 1

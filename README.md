@@ -44,7 +44,7 @@ the same run on the frozen RTL (commit 279b9d7).
 | Final netlist against the RTL | no difference | pass (23 of 61,338 points by 20,000 random cycles) | signoff rtl |
 | Equivalence, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 123.5 mW | signoff |
 | Static IR at the workload | at most 2.4% | VDD 1.28%, VSS 1.83% (run 16: VDD 2.68%) | signoff ir |
-| Static IR at 1.25x the workload | at most 3% | VDD 1.52%, VSS 1.63% at 101.0 mW | make ir-report |
+| Static IR at 1.25x the workload | at most 3% in both countings of the macros | VDD 1.57%, VSS 2.00% at 154.3 mW, macros at Liberty plus specified power (specified alone: 1.52% and 1.63% at 101.0 mW) | make ir-report |
 | Timing model against the routed block | within 2% of the period | 3.9 ps (0.39%); every port budget met | make check-views |
 | RTL coverage | 90% lines and branches | pass | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 in control | pass, one survivor listed | signoff mutants |
