@@ -57,8 +57,11 @@ ROUTE_CORES ?= 14
 route: cts
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 
+# The stream writer stamps the GDS with its write time, so the dates are
+# set to zero and a rebuild gives the same bytes
 final: route
 	$(ORFS) finish
+	$(PYTHON) flow/scripts/gds_dates.py zero $(RESULTS)/6_final.gds
 
 # Timing ECO on the routed database of ECO_FROM, written as the final
 # database of VARIANT, for example
@@ -103,6 +106,7 @@ eco:
 	    ECO_VT_SPEF=$(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco.spef; \
 	fi
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
+	$(PYTHON) flow/scripts/gds_dates.py zero $(RESULTS)/6_final.gds
 
 # =============================================================================
 # Continuous integration
@@ -144,6 +148,7 @@ ci-cases:
 	  --placed $(CI_ODB) --synth $(RESULTS)/1_synth.odb --config flow/config.mk
 	tests/cases/stage_check/run.sh $(CI_ODB)
 	tests/cases/register_names/run.sh $(RESULTS)/1_2_yosys.v
+	tests/cases/gds_dates_truncated/run.sh $(CURDIR)/build/checks/gds_dates_truncated
 
 ODB ?= $(RESULTS)/3_place.odb
 
@@ -238,6 +243,7 @@ views: $(VIEWS_FROM)/6_final.odb
 	    VIEW_CORNER=$$corner VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS) || exit 1; \
 	done
 	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/mre.gds
+	$(PYTHON) flow/scripts/gds_dates.py zero $(VIEWS)/mre.gds
 	cp $(VIEWS_FROM)/6_final.v   $(VIEWS)/mre.v
 	cp constraints/mre.sdc $(foreach mode,$(VIEW_MODES),constraints/mre_$(mode).sdc) $(VIEWS)
 	cp flow/mre_pins.csv flow/mre_bumps.csv $(VIEWS)
