@@ -87,6 +87,20 @@ one set of extraction rules.
    mre_shift.sdc     312         40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
+The GDS of release 1.0 carries its write time in its BGNLIB and
+BGNSTR records, so a rebuild of the same database gives another
+checksum than the one above. A rebuild of release 1.0 gave the same
+netlist and SPEF checksums and another GDS checksum. To compare a GDS
+of release 1.0, take the checksum with those dates set to zero, which
+``python3 flow/scripts/gds_dates.py checksum mre.gds`` prints from a
+checkout of release 1.1 or later. For the GDS above it is
+f0e129d64c0e4bf832c0cd78d447c28ac124f50dcb8266ace00abf94e57df6f8.
+From release 1.1 on, the flow writes the GDS with those dates set to
+zero, so its checksum repeats.
+
+Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a
+clone beside the locked limits, then ``make signoff``.
+
 The view checks (``make check-views``) pass on these views, and each
 damaged copy fails its check. Sign-off's rebuilt check found the kept
 abstract, models, constraints, pin order and bumps equal to those just
