@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh    The spare check must fail without one spare module
+# =============================================================================
+
+# Usage: run.sh ODB WORK
+# The check must first pass on ODB. remove_module.py then deletes the module
+# that is alone in reach of the most logic cells for some kind, and the check
+# must fail on the copy with exactly those cells uncovered for that kind.
+
+set -uo pipefail
+
+odb=${1:?database}
+work=${2:?work folder}
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+check="$root/flow/scripts/check_spares.py"
+
+[ -f "$odb" ] || { echo "FAIL spares module case: $odb missing"; exit 1; }
+mkdir -p "$work"
+
+openroad -python -no_splash -exit -threads 2 "$check" --odb "$odb" > "$work/unchanged.log" 2>&1
+status=$?
+tail -2 "$work/unchanged.log"
+if [ $status -ne 0 ] || ! grep -q "^check_spares: PASS$" "$work/unchanged.log"; then
+  echo "FAIL spares module case: the check does not pass on the unchanged database (see $work/unchanged.log)"
+  exit 1
+fi
+
+openroad -python -no_splash -exit -threads 2 "$(dirname "$0")/remove_module.py" \
+  --odb "$odb" --out "$work/removed.odb" > "$work/remove.log" 2>&1
+grep "^spares case:" "$work/remove.log"
+if ! grep -q "^spares case: expect" "$work/remove.log" || [ ! -f "$work/removed.odb" ]; then
+  echo "FAIL spares module case: no module could be removed (see $work/remove.log)"
+  exit 1
+fi
+
+openroad -python -no_splash -exit -threads 2 "$check" --odb "$work/removed.odb" > "$work/removed.log" 2>&1
+status=$?
+grep "^FAIL\|^check_spares: FAIL" "$work/removed.log"
+if [ $status -eq 0 ] || ! grep -q "^check_spares: FAIL" "$work/removed.log"; then
+  echo "FAIL spares module case: the check passes without the module (exit $status)"
+  exit 1
+fi
+
+# Each kind's uncovered column must equal the cells that the module alone
+# reached, counted over every pair
+wrong=0
+lost=0
+while read -r kind count; do
+  uncovered=$(awk -v kind="$kind" '$1 == kind {print $NF; exit}' "$work/removed.log")
+  lost=$((lost + count))
+  if [ "$uncovered" != "$count" ]; then
+    echo "FAIL spares module case: $kind has ${uncovered:-no} uncovered cells in the check, $count expected"
+    wrong=1
+  fi
+done < <(awk '/^spares case: expect/ {print $4, $5}' "$work/remove.log")
+
+if [ $wrong -eq 0 ] && [ $lost -gt 0 ] && grep -q "^FAIL  spares_coverage" "$work/removed.log"; then
+  echo "PASS spares module case: the check fails without the module, with the uncovered cells expected"
+  exit 0
+fi
+echo "FAIL spares module case: the check did not fail as expected"
+exit 1
