@@ -392,3 +392,39 @@ project-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# =============================================================================
+# Spare cells
+# =============================================================================
+
+# The spare check and its failing cases read the routed database unless ODB
+# names another, for example
+#   make spare-check ODB=build/flow/results/asap7/mre/base/3_3_place_gp.odb
+SPARE_STEPS = check-spares spares-module-removed spares-input-floating
+SPARE_WORK  = $(CURDIR)/build/checks/spares
+
+.PHONY: spare-check $(SPARE_STEPS)
+
+spare-check $(SPARE_STEPS): ODB = $(RESULTS)/6_final.odb
+
+# Every step runs, and the closing line counts them
+spare-check:
+	@passed=0; failed=0; \
+	for step in $(SPARE_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step ODB=$(ODB); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "spare check: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-spares:
+	mkdir -p $(SPARE_WORK)
+	openroad -python -no_splash -exit -threads 2 flow/scripts/check_spares.py --odb $(ODB) \
+	  --report $(SPARE_WORK)/check_spares.txt
+
+# Each case breaks a copy of the database, and passes when the check fails
+spares-module-removed:
+	tests/cases/spares_module_removed/run.sh $(ODB) $(SPARE_WORK)/module_removed
+
+spares-input-floating:
+	tests/cases/spares_input_floating/run.sh $(ODB) $(SPARE_WORK)/input_floating
