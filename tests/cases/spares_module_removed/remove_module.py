@@ -65,7 +65,9 @@ def main():
                if (match := check_spares.MODULE_NAME.match(inst.getName())) and int(match.group(1)) == module]
     nets = {iterm.getNet().getId(): iterm.getNet() for inst in removed for iterm in inst.getITerms()
             if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+    # The flow marks the spare gates do-not-touch, which forbids removing them
     for inst in removed:
+        inst.setDoNotTouch(False)
         odb.dbInst.destroy(inst)
     for net in nets.values():
         if not len(net.getITerms()) and not len(net.getBTerms()):
