@@ -460,7 +460,7 @@ def run(path):
     screen = [f"check_spares: {path}"]
 
     if not survey.spare_count:
-        screen.append(f"FAIL  spares_present      no cell whose name starts with {SPARE_PREFIX} in this database")
+        screen.append(f"{'FAIL':5} {'spares_present':20} no cell whose name starts with {SPARE_PREFIX} in this database")
         screen.append(f"check_spares: no spares among {survey.logic_count:,} logic cells")
         return screen, screen, ["spares_present"]
 
@@ -492,7 +492,7 @@ def run(path):
             failed.append(key)
 
     modules = len({spare.module for spare in survey.spares})
-    count_share = 100.0 * len(survey.spares) / survey.logic_count if survey.logic_count else 0.0
+    count_share = 100.0 * survey.spare_count / survey.logic_count if survey.logic_count else 0.0
     area_share = 100.0 * survey.spare_area / survey.logic_area if survey.logic_area else 0.0
     summary = (f"check_spares: {survey.spare_count:,} spares in {modules} modules ({len(survey.free):,} free, "
                f"{len(used)} used), {survey.spare_area:.1f} um2, {count_share:.2f}% of the "
@@ -517,10 +517,10 @@ def main():
         failed = ["spares_database"]
 
     verdict = "check_spares: FAIL (" + ", ".join(failed) + ")" if failed else "check_spares: PASS"
-    print("\n".join(screen + [verdict]))
     if args.report:
         with open(args.report, "w") as stream:
             stream.write("\n".join(report + [verdict]) + "\n")
+    print("\n".join(screen + [verdict]))
     sys.exit(1 if failed else 0)
 
 
