@@ -27,8 +27,9 @@ def main():
     if not gates:
         print("spares case: no free spare gate with two inputs")
         sys.exit(1)
-    # The flow marks the spare gates do-not-touch, which forbids the edit
     spare = gates[0]
+
+    # The flow marks the spare gates do-not-touch, which forbids the edit
     spare.inst.setDoNotTouch(False)
     iterm = spare.inputs[-1]
     pin = iterm.getMTerm().getName()

@@ -18,6 +18,7 @@ check="$root/flow/scripts/check_spares.py"
 
 [ -f "$odb" ] || { echo "FAIL spares input case: $odb missing"; exit 1; }
 mkdir -p "$work"
+rm -f "$work/floating.odb"
 
 openroad -python -no_splash -exit -threads 2 "$check" --odb "$odb" > "$work/unchanged.log" 2>&1
 status=$?

@@ -5,8 +5,10 @@
 
 # Usage: run.sh ODB WORK
 # The check must first pass on ODB. remove_module.py then deletes the module
-# that is alone in reach of the most logic cells for some kind, and the check
-# must fail on the copy with exactly those cells uncovered for that kind.
+# that is alone in reach of the most logic cells for some kind. The check
+# must fail on the copy, and for every kind it must count as uncovered exactly
+# the cells that the module alone reached, which remove_module.py counts over
+# every pair of cell and spare.
 
 set -uo pipefail
 
@@ -17,6 +19,7 @@ check="$root/flow/scripts/check_spares.py"
 
 [ -f "$odb" ] || { echo "FAIL spares module case: $odb missing"; exit 1; }
 mkdir -p "$work"
+rm -f "$work/removed.odb"
 
 openroad -python -no_splash -exit -threads 2 "$check" --odb "$odb" > "$work/unchanged.log" 2>&1
 status=$?
@@ -42,8 +45,7 @@ if [ $status -eq 0 ] || ! grep -q "^check_spares: FAIL" "$work/removed.log"; the
   exit 1
 fi
 
-# Each kind's uncovered column must equal the cells that the module alone
-# reached, counted over every pair
+# Uncovered cells by kind
 wrong=0
 lost=0
 while read -r kind count; do
