@@ -400,7 +400,7 @@ project-checks:
 # The spare check and its failing cases read the routed database unless ODB
 # names another, for example
 #   make spare-check ODB=build/flow/results/asap7/mre/base/3_3_place_gp.odb
-SPARE_STEPS = check-spares spares-module-removed spares-input-floating
+SPARE_STEPS = check-spares spares-module-removed spares-input-floating spares-gate-on-scan
 SPARE_WORK  = $(CURDIR)/build/checks/spares
 
 .PHONY: spare-check $(SPARE_STEPS)
@@ -428,3 +428,6 @@ spares-module-removed:
 
 spares-input-floating:
 	tests/cases/spares_input_floating/run.sh $(ODB) $(SPARE_WORK)/input_floating
+
+spares-gate-on-scan:
+	tests/cases/spares_gate_on_scan/run.sh $(ODB) $(SPARE_WORK)/gate_on_scan

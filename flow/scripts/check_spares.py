@@ -389,23 +389,31 @@ def check_inputs(survey):
 
 
 def check_outputs(survey):
+    """A spare whose output is loaded while no input has left its tie drives a constant into the logic."""
     problems = []
-    for spare in survey.free:
+    for spare in survey.spares:
         if spare.kind == "tie":
+            continue
+        moved = [iterm for iterm in spare.inputs
+                 if survey.state(iterm) == "signal" and iterm.getMTerm().getSigType() != "CLOCK"]
+        if moved:
             continue
         for iterm in spare.outputs:
             if iterm.getNet() is not None and loads(iterm.getNet()):
-                problems.append(f"{spare.name} {iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
+                problems.append(f"{spare.name} {iterm.getMTerm().getName()} drives {iterm.getNet().getName()} "
+                                f"with every input still tied")
     if problems:
-        return False, f"free spare outputs loaded: {len(problems)} ({shown(problems)})", problems
+        return False, f"spare outputs loaded from tied inputs: {len(problems)} ({shown(problems)})", problems
     outputs = sum(len(spare.outputs) for spare in survey.free if spare.kind != "tie")
-    return True, f"{outputs:,} outputs of free gates and flops drive no pin", []
+    return True, (f"{outputs:,} outputs of free gates and flops drive no pin, and no loaded spare "
+                  f"has all its inputs tied"), []
 
 
 def check_clock_scan(survey):
+    """Used spares are judged too, since an ECO must not put a spare gate on a clock or scan net."""
     problems = []
     pins = 0
-    for spare in survey.free:
+    for spare in survey.spares:
         if spare.kind == "flop":
             continue
         for iterm in spare.inputs + spare.outputs:
@@ -418,8 +426,8 @@ def check_clock_scan(survey):
             elif net.getId() in survey.scan_nets:
                 problems.append(f"{spare.name} {iterm.getMTerm().getName()} on the scan net {net.getName()}")
     if problems:
-        return False, f"free spare gate pins on clock or scan nets: {len(problems)} ({shown(problems)})", problems
-    return True, (f"{pins:,} connected pins of free spare gates, none on the {len(survey.clock_nets):,} clock "
+        return False, f"spare gate pins on clock or scan nets: {len(problems)} ({shown(problems)})", problems
+    return True, (f"{pins:,} connected pins of spare gates, none on the {len(survey.clock_nets):,} clock "
                   f"or {len(survey.scan_nets):,} scan nets"), []
 
 
