@@ -149,6 +149,7 @@ ci-cases:
 	tests/cases/stage_check/run.sh $(CI_ODB)
 	tests/cases/register_names/run.sh $(RESULTS)/1_2_yosys.v
 	tests/cases/gds_dates_truncated/run.sh $(CURDIR)/build/checks/gds_dates_truncated
+	$(MAKE) --no-print-directory check-spares ODB=$(CI_ODB)
 
 ODB ?= $(RESULTS)/3_place.odb
 
@@ -307,7 +308,7 @@ views-cases: $(PORT_WORK)/block.tsv
 
 # The signoff command's run, then the project's own scripts on the same
 # routed database. Every step runs, and the closing line counts them.
-SIGNOFF_STEPS = signoff-run final-checks ir-report project-checks check-views
+SIGNOFF_STEPS = signoff-run final-checks ir-report project-checks check-views spare-check
 
 # Sign-off judges the ECO stage's result
 JUDGED ?= eco

@@ -802,14 +802,17 @@ replicated by a test pattern.
 
 The base carries spare cells, so that a functional fix found in the
 chip's verification can be made in metal only. They are placed in
-modules of 20 cells after global placement, legalized and routed with
-the rest of the block. Every spare instance's name begins with
+modules of 25 cells after global placement, then legalized and routed
+with the rest of the block. Every spare instance's name begins with
 ``spare_``, and a module's cells share the prefix ``spare_mNN``.
 
 The mix of a module covers what a fix of control logic needs: an
 inversion or a buffer on a net, a gate of two inputs of either
-polarity, an and-or or or-and term, a parity term, a select, and a
-register. The table below gives one module.
+polarity, an and-or or or-and term, a parity term, a select and a
+register. Every kind has two cells or more, so that a fix which uses
+one still leaves a free spare of that kind in the module, and the
+coverage below holds on the ECO's database too. The table below gives
+one module.
 
 .. table:: Cells of one spare module
 
@@ -820,25 +823,25 @@ register. The table below gives one module.
    buf      BUFx2, BUFx4     1, 1  tie-low net
    nand2    NAND2x1          2     tie-low net
    nor2     NOR2x1           2     tie-high net
-   and2     AND2x2           1     tie-low net
-   or2      OR2x2            1     tie-high net
-   aoi22    AOI22x1          1     tie-low net
-   oai22    OAI22x1          1     tie-high net
-   xor2     XOR2x1           1     tie-low net
-   xnor2    XNOR2x1          1     tie-low net
-   ao22     AO22x1           1     tie-low net (AO22 serves as MUX2)
-   dff      DFFHQNx1         2     D on the tie-low net, CLK on clk
+   and2     AND2x2           2     tie-low net
+   or2      OR2x2            2     tie-high net
+   aoi22    AOI22x1          2     tie-low net
+   oai22    OAI22x1          2     tie-high net
+   xor      XOR2x1, XNOR2x1  1, 1  tie-low net
+   mux      AO22x1           2     tie-low net (AO22 serves as MUX2)
+   flop     DFFHQNx1         2     D on the tie-low net, CLK on clk
    tie      TIELOx1, TIEHIx1 1, 1  none
    ======== ================ ===== ===================================
 
 All are LVT cells (suffix _ASAP7_75t_L), like the logic. The x2 to x4
 drives let a used spare drive a local net of a few loads without a
-buffer of its own. Both tie nets carry loads, and a fix that needs a
-constant 1 (a NAND2 used as an inverter) finds it in the module.
-Spare gate outputs are left open. Gates and tie cells are marked
-do-not-touch, so that repair neither sizes nor removes them. The flops
-are left unmarked, because the tree builder stops on a marked sink
-(ODB-0370).
+buffer of its own. Three inverters let an inverter pair serve as a
+buffer and leave one free. Both tie nets carry loads, and a fix that
+needs a constant 1 (a NAND2 used as an inverter) finds it in the
+module. Spare gate outputs are left open. Gates and tie cells are
+marked do-not-touch, so that repair neither sizes nor removes them.
+The flops are left unmarked, because the tree builder stops on a
+marked sink (ODB-0370).
 
 A spare flop with its clock pin tied would be an unclocked register,
 which the constrained check fails in every mode. The spare flops
@@ -849,30 +852,69 @@ every SDF* cell. A spare flop used by an ECO is on no scan chain, so
 its logic is not covered by scan and the scan flush does not see it.
 
 The modules stand on a lattice that has a point within 20 um
-(Manhattan) of every point of the core, rows of points 20 um apart
-with points 40 um apart in each and every other row shifted by 20 um.
-A point is kept where a legal site outside the placement blockages
-lies within 6 um of it. Where
-the lattice leaves a sample of the rows more than 21 um from every
-module, which happens in the channels between the macros, a module is
-added at the site that covers most of the samples still uncovered.
-The spare check then holds every placed logic cell within 30 um
-(Manhattan, centre to centre) of a free spare of each kind, and the
-margin of 9 um is left for the spread of a module's cells and their
-legalization. On run 19's placement the script gave 83 modules (63 on
-the lattice, 20 in the channels), 1,660 cells of 193.6 um2, or 1.7% of
-the logic cells and 0.3% of the core area, and the worst distance of a
-logic cell to a spare of one kind was 26.7 um after legalization.
+(Manhattan) of every point of the core: rows of points 20 um apart,
+with points 40 um apart in each row and every other row shifted by
+20 um. A point is kept where a legal site outside the placement
+blockages lies within 6 um of it. Where the lattice leaves a sample of
+the rows more than 21 um from every module, which happens in the
+channels between the macros, a module is added at the site that covers
+most of the samples still uncovered. The 9 um left to the bar of 30 um
+below take the spread of a module's cells and their legalization. On
+run 19's placement the script gave 83 modules (63 on the lattice and
+20 in the channels), 2,075 cells of 243.2 um2 (1,909 spares and 166
+ties), which is 2.2% of the placed logic cells and 0.4% of the core
+area. The worst distance from a logic cell to a spare of one kind was
+26.8 um after legalization, and 27.2 um once the clock tree was built
+(run 20).
 
-A spare counts as used once any of its inputs is off its tie net or
-its output is loaded. The spare check of the final database (``make
-spare-check``) lists the used spares by name and applies its rules to
-the free ones only: each kind has free spares, every logic cell is
-within 30 um of a free spare of each kind, every input of a free spare
-is tied (a flop's clock pin excepted, which must be on a clock net),
-no free spare's output is loaded, no spare gate is on a clock or scan
-net, and no spare flop is a scan flop. It therefore still passes on a
-later ECO database that uses some of the spares.
+8.6 Spare check
+---------------
+
+The spare check (``make spare-check``) reads the final database, or a
+placed one, and judges the spares. A spare's kind follows its master
+family, never its name. A spare is free while every input lies on a
+net driven by a spare tie cell and its output drives no pin, the clock
+pin of a spare flop excepted. It counts as used once an input is moved
+to another driven net or its output drives a pin, and a spare tie cell
+counts as used once it drives a cell that is not a spare. Used spares
+are listed by name. An open input never makes a spare used.
+
+Logic cells are the standard cells other than the spares that have a
+signal pin, tie cells of the base design included, and fill, tap and
+decap cells and the macros left out. A clock net is one that the clk
+or tck port reaches through buffers, inverters and clock gates. A scan
+net is the net of scan_en, of a scan port or of the SI or SE pin of a
+scan flop, or a net that scan_en reaches through buffers. The check
+fails on any of the items below, and when it cannot run (a missing or
+unreadable database, no spare, a missing clk, tck or scan_en port, or
+a spare whose name or master fits no kind).
+
+.. table:: Items of the spare check
+
+   ================= ==================================================
+   Item              Bar
+   ================= ==================================================
+   spares_masters    Every spare is named spare_mNN\_ and has the
+                     master of a kind, and none has a scan master.
+   spares_count      Every kind has a free spare.
+   spares_coverage   Every placed logic cell lies within 30 um
+                     (Manhattan, centre to centre) of a free spare of
+                     each kind but tie.
+   spares_inputs     Every input of a free spare is on a spare tie
+                     net, and the clock pin of a free flop is on the
+                     clk tree.
+   spares_outputs    No spare drives a pin while all its inputs are
+                     still tied, since it would drive a constant into
+                     the logic.
+   spares_clock_scan No pin of a spare gate, free or used, is on a
+                     clock or scan net.
+   ================= ==================================================
+
+Because the rules on tied inputs and coverage apply to free spares
+only, the check still passes on a later ECO database that uses some
+spares, as long as every kind keeps a free spare in reach. An ECO that
+uses every cell of one kind in a module can leave cells beyond 30 um of
+that kind, and the check then fails on that database.
 
 9. Open items
 =============

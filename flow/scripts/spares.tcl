@@ -10,8 +10,9 @@ set db [ord::get_db]
 # Module contents
 # ----------------------------------------------------------------------------
 
-# Kind, master and count of one module, all LVT like the logic. The specification
-# gives the reason for the mix.
+# Kind, master and count of one module, all LVT like the logic. Every kind
+# has at least two cells, so that a fix which uses one still leaves a free
+# spare of that kind in the module.
 set module_cells {
   inv   INVx2_ASAP7_75t_L    2
   inv   INVx3_ASAP7_75t_L    1
@@ -19,13 +20,13 @@ set module_cells {
   buf   BUFx4_ASAP7_75t_L    1
   nand2 NAND2x1_ASAP7_75t_L  2
   nor2  NOR2x1_ASAP7_75t_L   2
-  and2  AND2x2_ASAP7_75t_L   1
-  or2   OR2x2_ASAP7_75t_L    1
-  aoi22 AOI22x1_ASAP7_75t_L  1
-  oai22 OAI22x1_ASAP7_75t_L  1
+  and2  AND2x2_ASAP7_75t_L   2
+  or2   OR2x2_ASAP7_75t_L    2
+  aoi22 AOI22x1_ASAP7_75t_L  2
+  oai22 OAI22x1_ASAP7_75t_L  2
   xor2  XOR2x1_ASAP7_75t_L   1
   xnor2 XNOR2x1_ASAP7_75t_L  1
-  ao22  AO22x1_ASAP7_75t_L   1
+  ao22  AO22x1_ASAP7_75t_L   2
   dff   DFFHQNx1_ASAP7_75t_L 2
 }
 
@@ -248,10 +249,10 @@ foreach site $::sites {
   set zero [odb::dbNet_create $block ${prefix}_zero]
   set one  [odb::dbNet_create $block ${prefix}_one]
 
-  # Cells side by side in rows of about 3 um, starting one row below the
+  # Cells side by side in rows of about 3 um, starting two rows below the
   # site, ties first
   set cells [list tielo TIELOx1_ASAP7_75t_L 1 tiehi TIEHIx1_ASAP7_75t_L 1 {*}$module_cells]
-  set row_y [row_at [expr {$centre_y - $row_height}]]
+  set row_y [row_at [expr {$centre_y - 2 * $row_height}]]
   set x_left [expr {($centre_x - $module_width / 2) / $site_width * $site_width}]
   set x $x_left
   set serial [dict create]
