@@ -22,23 +22,24 @@ set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TA
 
 set ::clock_tree_built 1
 source $::env(MRE_FLOW_SDC)
-# The final report's extraction by default; after the ECO stage's own
-# route, that stage's extraction (ECO_VT_SPEF)
-if {[info exists ::env(ECO_VT_SPEF)] && $::env(ECO_VT_SPEF) ne ""} {
-  read_spef $::env(ECO_VT_SPEF)
-} else {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
-}
 
-proc eco_report {when} {
-  puts "eco: $when"
-  foreach scene {slow fast} {
-    report_checks -path_delay min_max -scenes $scene -format slack_only
-  }
-  report_tns -min
-  report_worst_slack -min
+# After the ECO stage's route, the route session's extraction (ECO_VT_SPEF),
+# and otherwise sign-off's extraction of the database. Each corner reads the
+# file for itself, as the ECO sessions do. Read once for both corners, the
+# same file gave a fast-corner hold 3.2 ps below the route session's in
+# run 19.
+if {[info exists ::env(ECO_VT_SPEF)] && $::env(ECO_VT_SPEF) ne ""} {
+  set spef_slow $::env(ECO_VT_SPEF)
+  set spef_fast $::env(ECO_VT_SPEF)
+} else {
+  set spef_slow $::env(ECO_SPEF_SLOW)
+  set spef_fast $::env(ECO_SPEF_FAST)
 }
-eco_report "before"
+read_spef -corner slow $spef_slow
+read_spef -corner fast $spef_fast
+
+source $::env(FLOW_DIR)/scripts/eco_report.tcl
+eco_report "Vt step before"
 
 # ----------------------------------------------------------------------------
 # Swaps
@@ -89,7 +90,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "eco: $faster cells swapped to a faster Vt"
-eco_report "after the setup swaps"
+eco_report "Vt step after setup"
 
 # ----------------------------------------------------------------------------
 # Hold: launching flops and last drivers of failing paths to a slower Vt
@@ -134,6 +135,6 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "eco: $swapped cells swapped to a slower Vt, $refused swaps taken back for setup"
-eco_report "after"
+eco_report "Vt step after"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
