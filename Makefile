@@ -65,26 +65,33 @@ final: route
 #   make eco VARIANT=eco
 # With VARIANT other than ECO_FROM, that variant's stages are first copied,
 # so that the flow's own result stays as it is, and the copied final
-# database is removed, so that a failed ECO leaves no final database. eco.tcl repairs by sizing,
-# buffers and Vt swaps and routes the touched nets again, and reads the
-# sign-off tool's extraction of ECO_FROM, which is made again unless
-# ECO_SPEF names a parasitics folder of that same database. After its route,
-# eco_vt.tcl swaps Vt on the stage's own extraction, to mend the last
-# picoseconds that the new wires cost without another route (run 16: hold
-# -0.7 ps on one endpoint). ECO_SCRIPT=eco_vt swaps Vt alone and keeps
-# every wire. The ECO runs alone in make signoff,
-# so it takes the routing's thread count, fixed so that it gives the same
-# result on every run.
-ECO_FROM   ?= base
-ECO_SCRIPT ?= eco
-ECO_SPEF   ?=
-ECO_CORES  ?= $(ROUTE_CORES)
-ECO_SPEF_DIR = $(if $(ECO_SPEF),$(ECO_SPEF),$(CURDIR)/build/signoff/eco-$(ECO_FROM)/parasitics)
+# database is removed, so that a failed ECO leaves no final database.
+# eco.tcl repairs on sign-off's extraction of ECO_FROM (made again unless
+# ECO_SPEF names a parasitics folder of that same database) and writes the
+# edited database. eco_route.tcl routes it in a session of its own: first
+# only the nets that the edits touched, bounded by ECO_ROUTE_ITERS
+# iterations and ECO_ROUTE_MINUTES, and, if that fails, the whole block in
+# a new session from the same database. eco_vt.tcl then swaps Vt on the
+# route's own extraction, to mend the last picoseconds that the new wires
+# cost without another route (run 16: hold -0.7 ps on one endpoint).
+# ECO_SCRIPT=eco_vt swaps Vt alone and keeps every wire. The ECO runs alone
+# in make signoff, so it takes the routing's thread count, fixed so that it
+# gives the same result on every run.
+ECO_FROM          ?= base
+ECO_SCRIPT        ?= eco
+ECO_SPEF          ?=
+ECO_CORES         ?= $(ROUTE_CORES)
+ECO_ROUTE_ITERS   ?= 16
+ECO_ROUTE_MINUTES ?= 30
+ECO_SPEF_DIR       = $(if $(ECO_SPEF),$(ECO_SPEF),$(CURDIR)/build/signoff/eco-$(ECO_FROM)/parasitics)
+ECO_RUN            = $(ORFS) NUM_CORES=$(ECO_CORES) run \
+                     ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef
+ECO_LOGS           = $(WORK)/logs/asap7/mre/$(VARIANT)
 
 eco:
 	@test -f $(WORK)/results/asap7/mre/$(ECO_FROM)/6_final.odb || \
 	  { echo "eco: $(ECO_FROM) has no routed database"; exit 1; }
-	if [ "$(ECO_SCRIPT)" = eco ] && [ -z "$(ECO_SPEF)" ]; then \
+	if [ -z "$(ECO_SPEF)" ]; then \
 	  signoff run signoff/mre.toml --only parasitics -D variant=$(ECO_FROM) \
 	    --out build/signoff/eco-$(ECO_FROM); \
 	fi
@@ -94,13 +101,31 @@ eco:
 	    cp -a $(WORK)/$$kind/asap7/mre/$(ECO_FROM) $(WORK)/$$kind/asap7/mre/$(VARIANT); \
 	  done; \
 	fi
-	rm -f $(WORK)/results/asap7/mre/$(VARIANT)/6_final.*
+	rm -f $(WORK)/results/asap7/mre/$(VARIANT)/6_final.* $(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco* \
+	  $(ECO_LOGS)/6_0_eco_fallback.txt
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_1_fill
-	$(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_$(ECO_SCRIPT) \
-	  ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_$(ECO_SCRIPT)
 	if [ "$(ECO_SCRIPT)" = eco ]; then \
-	  $(ORFS) NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
-	    ECO_VT_SPEF=$(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco.spef; \
+	  status=0; \
+	  timeout -k 60 $(ECO_ROUTE_MINUTES)m $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_route ECO_ROUTE_MODE=incremental ECO_ROUTE_STEM=6_0_eco_route \
+	    ECO_ROUTE_ITERS=$(ECO_ROUTE_ITERS) || status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
+	      reason="ran past $(ECO_ROUTE_MINUTES) min and was stopped"; \
+	    else \
+	      reason=$$(grep -m 1 -o 'ERROR [A-Z]*-[0-9]*.*' $(ECO_LOGS)/6_0_eco_route.log || \
+	        echo "ended with exit status $$status and no error line"); \
+	      reason="stopped on $$reason"; \
+	    fi; \
+	    echo "eco: the incremental route $$reason; the whole block is routed again in a new session"; \
+	    echo "$$reason" > $(ECO_LOGS)/6_0_eco_fallback.txt; \
+	    $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+	      RUN_LOG_NAME_STEM=6_0_eco_full ECO_ROUTE_MODE=full ECO_ROUTE_STEM=6_0_eco_full \
+	      ECO_FALLBACK=$(ECO_LOGS)/6_0_eco_fallback.txt || exit 1; \
+	  fi; \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	    ECO_VT_SPEF=$(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco.spef || exit 1; \
 	fi
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
 

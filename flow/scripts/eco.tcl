@@ -27,35 +27,10 @@ read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 # Layers M2 to M7 for signals and M4 to M7 for the clock, as in the flow's
-# global route. The detailed router takes them from here too.
+# global route
 source $::env(FASTROUTE_TCL)
 
-proc worst_slack {path_delay scene} {
-  set worst ""
-  foreach path [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count 1] {
-    set slack [get_property $path slack]
-    if {$worst == "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-# Hold is read at both corners: at the slow one the clock's insertion
-# delay is larger, and run 15's worst hold misses were there (scan_in to
-# the first flop of a chain on a late branch).
-proc eco_report {when} {
-  set setup [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0]
-  set line [format "eco: %-20s setup %7.2f ps on %3d endpoints" \
-    $when [worst_slack max slow] [llength $setup]]
-  foreach scene {slow fast} {
-    set hold [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max 0]
-    append line [format ", hold %s %7.2f ps on %3d" $scene [worst_slack min $scene] [llength $hold]]
-  }
-  puts $line
-}
+source $::env(FLOW_DIR)/scripts/eco_report.tcl
 eco_report "before"
 elapsed "constraints and parasitics"
 
@@ -226,34 +201,22 @@ puts "eco: [llength $neighbours] cells beside them, [dict size $touched] nets to
 global_route -end_incremental
 elapsed "incremental global route"
 
-# The global router keeps the guides of the nets that it did not route
-# again. The detailed router would assign tracks to those nets as well and
-# lay the new tracks over their old wires, so only nets without wires keep
-# their guides.
-set saved [dict create]
+# The edited database keeps every net's guides. The route session decides
+# which of them the detailed router reads.
 set unrouted 0
 set unguided {}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  if {[$net isSpecial] || [$net getWire] != "NULL"} {
     continue
   }
-  if {[$net getWire] != "NULL"} {
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    if {[llength $guides] > 0} {
-      dict set saved [$net getName] $guides
-      $net clearGuides
-    }
-  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
     if {[llength [$net getGuides]] == 0} {
       lappend unguided [$net getName]
     }
   }
 }
-puts "eco: guides cleared on [dict size $saved] routed nets, $unrouted nets to route, [llength $unguided] without guides"
+puts "eco: $unrouted nets to route, [llength $unguided] without guides"
 if {[llength $unguided] > 0} {
   utl::error FLW 940 "nets to route without guides: [lrange $unguided 0 9]"
 }
@@ -337,174 +300,10 @@ eco_report "after Vt swaps"
 elapsed "Vt swaps"
 
 # ----------------------------------------------------------------------------
-# Detailed routing, fill and supplies
+# Edited database
 # ----------------------------------------------------------------------------
 
-# A pin of a net that was not touched can still lose its access points
-# (DRT-1231), when the router rips up that net to clear a marker. The wires of every net on that pin's cell are then removed,
-# their guides put back, and the route is run again. The log is read from
-# where the failed attempt began, and from the error itself.
-set ::log_offset 0
-proc log_size {} {
-  if {![file exists $::env(LOG_DIR)/6_0_eco.log]} {
-    return 0
-  }
-  return [file size $::env(LOG_DIR)/6_0_eco.log]
-}
-proc route_again_nets {message} {
-  set pins {}
-  if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin]} {
-    lappend pins $pin
-  }
-  if {[file exists $::env(LOG_DIR)/6_0_eco.log]} {
-    set log [open $::env(LOG_DIR)/6_0_eco.log]
-    seek $log $::log_offset
-    while {[gets $log line] >= 0} {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-        lappend pins $pin
-      }
-    }
-    close $log
-  }
-  if {[llength $pins] == 0} {
-    utl::error FLW 942 "DRT-1231 stopped the route, but no pin was found in the log"
-  }
-  foreach pin [lsort -unique $pins] {
-    set iterm [$::block findITerm [string map {\\ ""} $pin]]
-    if {$iterm == "NULL"} {
-      set iterm [$::block findITerm $pin]
-    }
-    if {$iterm == "NULL"} {
-      utl::error FLW 943 "no pin found for DRT-1231 ($pin)"
-    }
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net == "NULL" || [$net isSpecial]} {
-        continue
-      }
-      if {[$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      if {[dict exists $::saved [$net getName]]} {
-        foreach guide [dict get $::saved [$net getName]] {
-          odb::dbGuide_create $net {*}$guide
-        }
-        dict unset ::saved [$net getName]
-      }
-      puts "eco: [$net getName] routed again for $pin"
-    }
-  }
-}
-
-# Markers that the last detailed route left, from its report
-proc route_markers {} {
-  set report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-  if {![file exists $report]} {
-    utl::error FLW 944 "the detailed route wrote no marker report"
-  }
-  set count 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-
-proc eco_detailed_route {iterations} {
-  file delete -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -droute_end_iter $iterations -drc_report_iter_step 5 -verbose 1
-}
-
-# The incremental route may stop on DRT-1231 or end with markers, since
-# the nets that keep their wires have no guides and cannot be moved out of
-# a new wire's way (seen on a small block). In run 16 it stopped on
-# DRT-1231 in all three attempts, each at another untouched flop pin, and
-# the full route that followed in the same session stalled at 6,654
-# markers, while a full route in a session of its own ended clean on the
-# small block. So by default every wire is removed, every guide put back,
-# and the whole block is routed again on the updated global route, which
-# costs one full detailed route but leaves no stale wire. With
-# ECO_ROUTE_ATTEMPTS above zero, the incremental route is tried first.
-set max_attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 0}]
-set route_iters  [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 16}]
-set clean 0
-for {set attempt 1} {$attempt <= $max_attempts} {incr attempt} {
-  set ::log_offset [log_size]
-  set failed [catch {eco_detailed_route $route_iters} message]
-  if {!$failed} {
-    set markers [route_markers]
-    puts "eco: incremental route attempt $attempt ended with $markers markers"
-    set clean [expr {$markers == 0}]
-    break
-  }
-  puts "eco: incremental route attempt $attempt stopped: $message"
-  if {![string match *DRT-1231* $message]} {
-    break
-  }
-  route_again_nets $message
-  elapsed "incremental route attempt $attempt"
-}
-
-if {!$clean} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-    if {[dict exists $saved [$net getName]]} {
-      foreach guide [dict get $saved [$net getName]] {
-        odb::dbGuide_create $net {*}$guide
-      }
-    }
-  }
-  set saved [dict create]
-  puts "eco: full detailed route on the global route, $destroyed wires removed"
-  elapsed "wires removed"
-  eco_detailed_route 64
-  set markers [route_markers]
-  puts "eco: full detailed route ended with $markers markers"
-  if {$markers > 0} {
-    utl::error FLW 945 "the ECO's detailed route left $markers markers"
-  }
-}
-elapsed "detailed route"
-
-# The platform has no antenna diode, so a violation can only be reported
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if {![design_is_routed]} {
-  utl::error FLW 941 "the ECO left nets unrouted"
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-elapsed "fill and write"
-
-# ----------------------------------------------------------------------------
-# Slack after the ECO
-# ----------------------------------------------------------------------------
-
-# Extracted with the sign-off tool's via resistances, after the database is
-# written, so that the flow's own final report keeps the platform's values
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_0_eco.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_0_eco.spef
-eco_report "after"
-report_checks -path_delay max -scenes slow -fields {fanout}
-report_checks -path_delay min -scenes fast -fields {fanout}
-elapsed "extraction"
+# The detailed route runs in sessions of its own from this database
+# (eco_route.tcl), so that a failed route leaves the edits intact.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_edited.odb
+elapsed "edited database written"
