@@ -82,7 +82,7 @@ ECO_SCRIPT        ?= eco
 ECO_SPEF          ?=
 ECO_CORES         ?= $(ROUTE_CORES)
 ECO_ROUTE_ITERS   ?= 16
-ECO_ROUTE_MINUTES ?= 30
+ECO_ROUTE_MINUTES ?= 45
 ECO_SPEF_DIR       = $(if $(ECO_SPEF),$(ECO_SPEF),$(CURDIR)/build/signoff/eco-$(ECO_FROM)/parasitics)
 ECO_RUN            = $(ORFS) NUM_CORES=$(ECO_CORES) run \
                      ECO_SPEF_SLOW=$(ECO_SPEF_DIR)/SS.spef ECO_SPEF_FAST=$(ECO_SPEF_DIR)/FF.spef
