@@ -121,4 +121,4 @@ chooses its swaps from that reading. A fix is not in the released
 flow.
 
 The known limits of the views are listed in the Rennes-MRE integration
-notes, section 11.
+notes, section 12.
