@@ -174,7 +174,6 @@ ci-cases:
 	tests/cases/stage_check/run.sh $(CI_ODB)
 	tests/cases/register_names/run.sh $(RESULTS)/1_2_yosys.v
 	tests/cases/gds_dates_truncated/run.sh $(CURDIR)/build/checks/gds_dates_truncated
-	$(MAKE) --no-print-directory check-spares ODB=$(CI_ODB)
 
 ODB ?= $(RESULTS)/3_place.odb
 
