@@ -23,7 +23,7 @@ OPENROAD   = openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-flow ci-early ci-cases \
         check-names check-layout pins bumps \
-        early-ir clock-slew congestion picture routed-picture views views-keep signoff signoff-run final-checks ir-report clean
+        early-ir clock-slew congestion picture spare-picture routed-picture views views-keep signoff signoff-run final-checks ir-report clean
 
 all: final
 
@@ -228,6 +228,15 @@ picture: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_boxes.tcl RUN_LOG_NAME_STEM=3_8_layout_boxes
 	klayout -zz -r flow/scripts/picture.py -rd boxes=$(RESULTS)/3_place.boxes \
 	  -rd image=$(CURDIR)/runs/placed_$(VARIANT).png
+
+# Where the spare modules lie in the final database, over its cells and
+# macros
+spare-picture:
+	mkdir -p runs
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/layout_boxes.tcl RUN_LOG_NAME_STEM=7_9_spare_boxes \
+	  LAYOUT_ODB=$(RESULTS)/6_final.odb
+	klayout -zz -r flow/scripts/picture.py -rd boxes=$(RESULTS)/6_final.boxes \
+	  -rd image=$(CURDIR)/runs/spares_$(VARIANT).png
 
 # The routed layout's signal layers, drawn from the final GDS
 routed-picture:

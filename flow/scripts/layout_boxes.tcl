@@ -1,10 +1,11 @@
 # =============================================================================
-# layout_boxes.tcl    Outline, macros, cells and blockages as boxes
+# layout_boxes.tcl    Outline, macros, cells, spares and blockages as boxes
 # =============================================================================
 
-read_db $::env(RESULTS_DIR)/3_place.odb
+set odb [expr {[info exists ::env(LAYOUT_ODB)] ? $::env(LAYOUT_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+read_db $odb
 set block [ord::get_db_block]
-set out [open $::env(RESULTS_DIR)/3_place.boxes w]
+set out [open [file rootname $odb].boxes w]
 
 proc put_box {out kind box} {
   puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
@@ -16,6 +17,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     put_box $out macro [$inst getBBox]
+  } elseif {[string match spare_* [$inst getName]]} {
+    put_box $out spare [$inst getBBox]
   } elseif {[string match TAPCELL* [$master getName]]} {
     put_box $out tap [$inst getBBox]
   } elseif {[string match SDF* [$master getName]]} {

@@ -12,6 +12,7 @@ style = {
     "flop": (0x4a7fb5, 0),
     "tap": (0xc0c0c0, 0),
     "macro": (0xe0a040, 0),
+    "spare": (0xd0207a, 0),
     "hard": (0xd03030, 5),
     "soft": (0x30a030, 5),
 }
