@@ -480,3 +480,33 @@ the last column are recorded under runs/.
      - The trial starts from a copy of the released 6_final.odb and its
        SDC, and runs only the edit and the incremental route.
      - The trial's frozen run (run 22)
+
+7. ECO route of release 1.1
+===========================
+
+Run 21 (runs/21_eco_route.rst) routed run 19's ECO edits incrementally
+and traced the stops of runs 14 and 16 to the two causes below. The
+cause given for the ECO row of section 5 did not hold: the router does
+not read guides where it stops.
+
+.. list-table:: Causes found in run 21
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Class
+     - Cause
+     - Fix
+   * - DRT-1231
+     - The flow's route split a wire at a worker's edge over a pin of
+       its own net and left a truncated end there (SDFHx1 SE, SI and D
+       pins carry an M2 bar, macro pins a long M4 one). The first
+       iteration of an incremental route builds every kept wire in
+       every worker, and a worker that holds such an end but none of
+       the pin's access points stops the route.
+     - Those nets (63 on run 19's database) lose their wires and are
+       routed again on their guides.
+   * - markers
+     - Wires read back from the database carry no taper, so kept wires
+       of the clock_trunk nets were checked at double spacing at their
+       pins beside the rails (594 markers that five iterations left).
+     - Nets with a non-default rule (173) are routed again.
