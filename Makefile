@@ -133,6 +133,40 @@ eco:
 	$(ORFS) NUM_CORES=$(ECO_CORES) do-6_final.sdc do-6_report do-gds
 	$(PYTHON) flow/scripts/gds_dates.py zero $(RESULTS)/6_final.gds
 
+# Metal-only ECO on the spare cells of a released variant, written as the
+# final database of a new VARIANT, for example
+#   make metal-eco METAL_ECO_FROM=eco VARIANT=trial METAL_ECO_EDITS=eco/trial_buffer.tcl
+# It starts from a copy of the released 6_final.odb and its constraints,
+# not from 5_route.odb as make eco does, so that the timing ECO's cells and
+# Vt swaps stay as released. ROUTE_LOCK names a lock file that the detailed
+# route session waits on, where other routes share the machine.
+METAL_ECO_FROM  ?= eco
+METAL_ECO_EDITS ?=
+METAL_ECO_CORES ?= $(ECO_CORES)
+METAL_ECO_SOURCE = $(WORK)/results/asap7/mre/$(METAL_ECO_FROM)
+ROUTE_LOCK      ?=
+
+.PHONY: metal-eco
+metal-eco:
+	@test -f $(METAL_ECO_SOURCE)/6_final.odb -a -f $(METAL_ECO_SOURCE)/6_final.sdc || \
+	  { echo "metal-eco: $(METAL_ECO_FROM) has no final database"; exit 1; }
+	@test -n "$(METAL_ECO_EDITS)" -a -f "$(METAL_ECO_EDITS)" || \
+	  { echo "metal-eco: METAL_ECO_EDITS names no edit file"; exit 1; }
+	@case "$(VARIANT)" in base|eco|$(METAL_ECO_FROM)) \
+	  echo "metal-eco: VARIANT must be a new variant, not $(VARIANT)"; exit 1;; esac
+	for kind in results objects reports logs; do \
+	  rm -rf $(WORK)/$$kind/asap7/mre/$(VARIANT); \
+	done
+	mkdir -p $(RESULTS) $(LOGS)
+	cp -a $(WORK)/objects/asap7/mre/$(METAL_ECO_FROM) $(OBJECTS)
+	cp $(METAL_ECO_SOURCE)/6_final.odb $(RESULTS)/6_1_fill.odb
+	cp $(METAL_ECO_SOURCE)/6_final.sdc $(RESULTS)/6_1_fill.sdc
+	$(if $(ROUTE_LOCK),flock $(ROUTE_LOCK)) $(ORFS) NUM_CORES=$(METAL_ECO_CORES) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	  METAL_ECO_EDITS=$(abspath $(METAL_ECO_EDITS))
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) NUM_CORES=$(METAL_ECO_CORES) do-6_report do-gds
+
 # =============================================================================
 # Continuous integration
 # =============================================================================
