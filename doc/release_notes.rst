@@ -7,7 +7,132 @@
 Rennes-MRE release notes
 ==========================
 
-1. Release 1.0
+1. Release 1.1
+==============
+
+Release 1.1 is the layout of run 22 (runs/22_release.rst): ``make
+signoff`` in a fresh clone of commit 8bcc375, beside the locked limits,
+in one go, and its ECO stage's database (variant ``eco``). The RTL is
+the one frozen at commit 279b9d7, unchanged. ``signoff run
+signoff/mre.toml --release`` on that database, in a checkout of commit
+4218bcf, which holds run 22's views, record and pending list, ended in
+SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults
+had nothing to judge. No target, budget, derate or margin was eased.
+
+1.1 Changes against release 1.0
+-------------------------------
+
+* Spare cells in the base: 83 modules of 25 cells (2,075 cells,
+  243.2 um2, 1.94% of the logic cells), placed after global placement
+  over the south band and the macro channels, with the spare flops on
+  the register clock net before the tree (specification, section 8.5),
+  and a spare check of the final database with its failing cases
+  (section 8.6).
+* The ECO stage writes its edited database before any route and routes
+  only the nets that it touched, in a session of its own, bounded by
+  iterations and 45 min, with a full route in a fresh session as the
+  fallback. Run 22 routed 6,046 nets incrementally in 29.5 min with no
+  marker, against 43 min for run 19's full route. The causes of the
+  earlier DRT-1231 stops are in the Rennes-MRE design review, section 7.
+* The ECO stage's Vt step reads its extraction for each corner, and its
+  fast-corner hold equals sign-off's (+1.58 ps).
+* The IR report at 1.25 times counts the macros both ways, and its
+  hand-off figure is the larger drop of each rail.
+* The GDS is written with its BGNLIB and BGNSTR dates set to zero, so a
+  rebuild gives the same checksum.
+
+After commit 8bcc375 the flow is unchanged. Later commits add the
+metal-only ECO scripts and the trial's configuration, documents, the
+kept views, the record and the pending list, drop the spare check from
+CI on the globally placed database, and fix the SLVT case's script,
+which stopped on the marked spare gates in run 22 (section 1.4).
+
+1.2 Results
+-----------
+
+The figures below are run 22's, at SS, TT and FF in the four modes.
+
+.. table:: Sign-off figures of release 1.1 (run 22)
+
+   ================================ =========================================
+   Item                             Result
+   ================================ =========================================
+   Setup                            +5.0 ps (func, capture, mbist at SS)
+   Hold                             +1.6 ps at FF, +8.2 ps at TT, +11.0 ps
+                                    at SS
+   Clock slew at TT                 43.2 ps, at most 60
+   Port register skew (clk)         30.8 ps at SS, at most 50
+   Slew and capacitance             no pin over its limit, worst slew 299 ps
+   Static IR at the workload        VDD 1.26%, VSS 1.83%, at most 2.4%
+   Static IR at 1.25 times          hand-off VDD 1.55%, VSS 2.00% (added
+                                    counting, 154.9 mW); specified counting
+                                    VDD 1.50%, VSS 1.48% at 101.6 mW
+   Power at the workload            123.9 mW at TT
+   Routing, DRC, LVS, equivalence   pass
+   Cells                            109,228 (97,549 logic, 5,696 hold,
+                                    3,908 clock, 2,075 spare), 13 macros
+   Utilization                      56.6% of the core with the macros
+   Timing model against the block   4.5 ps (0.45% of the period)
+   Egress throughput at peak load   436.2 Gb/s, at least 400
+   ================================ =========================================
+
+1.3 Views
+---------
+
+The views were built by ``make views`` from run 22's ECO database and
+are listed in views/manifest.toml (database SHA-256
+150c5fe015e029bb7c5b07c913e651c060788cd19c3384c7ce4cd62f00181285). The GDS checksum is of a file whose dates are
+zero, so a rebuild of the same database repeats it.
+
+.. table:: Views of release 1.1
+
+   ================= =========== ================================================================ ====
+   File              Bytes       SHA-256                                                          Kept
+   ================= =========== ================================================================ ====
+   mre.gds           162,986,386 8717f8a648e4d572a8fd8edf51628151deb4c2c67a4f6d193f1daafffde52158 no
+   mre.lef               185,873 8e02b58a54b3acf501830cfa117c280c7a31b3cf6ff2f52442aba6e4e316998e yes
+   mre.sdc                11,663 43874b9690274a013d388ac000c52745547eeb9c70fc3612500e03cb9b87cc17 yes
+   mre.v              14,868,261 46f5d2061443a032aebc78bbf44b8d0ab4d20d921a79d03534f12e3a774dcb0f no
+   mre_FF.lib            900,368 9c842975ed9b61cfc13a46ecbaa7918faa62e2266e1e89957168f20a4620fa0c yes
+   mre_FF.spef       202,695,338 72e7e0a72231fbd238a8811cd2b94a82b7119713707c14b067b04de8f482ca0a no
+   mre_SS.lib            902,653 221e7fb38fe5ea9db48733f670d6f4117bf82a5da61a42f16bf344457a994e25 yes
+   mre_SS.spef       202,695,338 72e7e0a72231fbd238a8811cd2b94a82b7119713707c14b067b04de8f482ca0a no
+   mre_TT.lib            901,111 6763b2c5c0f3bca186e1cd959a584cadbc8c983c0d0de2349c3801b6b5afdfc5 yes
+   mre_TT.spef       202,695,338 72e7e0a72231fbd238a8811cd2b94a82b7119713707c14b067b04de8f482ca0a no
+   mre_bumps.csv           1,052 6e553804270ac4d3f9fe50b0e8f9e485ca66e78a3b54e4851d848e5026648c16 yes
+   mre_capture.sdc           321 a43460fba6b3de70666f25b6dfb54c6adb52a70d2fc90f5f6dde094a6045797b yes
+   mre_func.sdc              309 63862ed2169748a4c83feb29f2bf03a6177d0799f1e52287da775b52eb1536e4 yes
+   mre_ir_drop.png        23,075 beeb914205526eba567fdd8c530d56c21e92b84bb03f0a0d8571e752b6f444a4 yes
+   mre_ir_report.txt       3,053 f23c70f1fa01722a7aa45a36e659f5e938455e999c5074d6806ca09bb0a00d0c yes
+   mre_mbist.sdc             321 864b4d185925650f71a92a4974fddf49183cf34d53b50b148f754974b54e3302 yes
+   mre_pins.csv           33,839 d6755accd9104fd470c5f41dc8febd37568aeed1076f03704c225238022c78a0 yes
+   mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
+   ================= =========== ================================================================ ====
+
+1.4 Listed misses and open items
+--------------------------------
+
+* The project checks of run 22 failed on one case: the SLVT case's
+  script stopped on the first marked spare gate (ODB-0368). With the
+  script fixed to skip marked cells, the case ran on run 22's database
+  and the final checks failed on it as they must. ``make signoff`` was
+  not run again in one go with the fixed script.
+* The trial metal-only change on run 22's database (run 23: a spare
+  inverter pair on one load of a net of large slack, ``make metal-eco``
+  with eco/trial_buffer.tcl and signoff/mre_trial.toml) added no base
+  cell, but its incremental route stopped on DRT-1231 at an untouched
+  flop pin (u_aligner.cell_rotation[5] SE) after 742 markers, so its
+  frozen, routing, drc, lvs, equiv and slack checks were not run. The
+  metal-only ECO script lacks the split-end fix of the ECO stage's
+  route.
+* The incremental route costs fast-corner hold on rerouted clock nets
+  (run 22: -9.8 ps before the Vt step, +1.6 ps after it). Margins stay
+  thin: setup +5.0 ps, hold +1.6 ps.
+
+Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a
+clone beside the locked limits, then ``make signoff``.
+
+2. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 19 (runs/19_signoff.rst): ``make
@@ -24,8 +149,8 @@ that of 7e53efb; the commits after 7e53efb change only documents, the
 kept views (the IR report joined them after the release run), the
 sign-off record and the pending list.
 
-2. Results
-==========
+2.1 Results
+-----------
 
 The figures below are the release run's and the project's checks', at SS, TT and FF in the four
 modes func, shift, capture and mbist.
@@ -50,8 +175,8 @@ modes func, shift, capture and mbist.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-3. Views
-========
+2.2 Views
+---------
 
 The views were built by ``make views`` from run 19's ECO database and
 are listed with their checksums in views/manifest.toml, which names
@@ -106,8 +231,8 @@ damaged copy fails its check. Sign-off's rebuilt check found the kept
 abstract, models, constraints, pin order and bumps equal to those just
 built.
 
-4. Open items and known limits
-==============================
+2.3 Open items and known limits
+-------------------------------
 
 One own item stays open in signoff/pending: the ECO stage routes the
 whole block again (43 min on 14 threads) instead of only the touched

@@ -865,7 +865,10 @@ run 19's placement the script gave 83 modules (63 on the lattice and
 ties), which is 2.2% of the placed logic cells and 0.4% of the core
 area. The worst distance from a logic cell to a spare of one kind was
 26.8 um after legalization, and 27.2 um once the clock tree was built
-(run 20).
+(run 20). On the final database of release 1.1 (run 22) the spares are
+2,075 cells of 243.2 um2, 1.94% of the 107,153 logic cells, the worst
+distance is 27.5 um, and cells and macros together fill 56.6% of the
+core.
 
 8.6 Spare check
 ---------------

@@ -42,6 +42,10 @@ own record, named in the last column.
    17   clock tree             +2.3 ps   0          -0.6 ps  n/a      n/a   n/a        17_clock_split.rst
    18   placement, early IR    n/a       n/a        n/a      n/a      n/a   n/a        18_strap_offset.rst
    19   ECO, release run       +2.5 ps   0          +1.2 ps  0        0     15,841 um2 19_signoff.rst
+   20   global route           +25.2 ps  0          +10.0 ps 0        n/a   n/a        20_spares.rst
+   21   ECO route, stopped     n/a       n/a        n/a      n/a      595   n/a        21_eco_route.rst
+   22   ECO, release run       +5.0 ps   0          +1.6 ps  0        0     16,106 um2 22_release.rst
+   23   metal ECO, stopped     n/a       n/a        n/a      n/a      742   n/a        n/a
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -110,3 +114,13 @@ row gives the signoff figures on the ECO stage's database, as for run
 rows of run 16 that it left with nothing to hold and the committed views
 of run 16, and the release run on the same database, with those
 mended, gave the verdict in its record.
+
+Run 20 is a trial of the spare modules to the global route in a fresh
+clone of b2c68ba; its row gives the global route's own repair figures.
+Run 21 is the ECO stage of release 1.1 on a copy of run 19's base
+database; its row gives the markers of the session that was stopped in
+its seventh iteration, and its record the later sessions. Run 22 is
+``make signoff`` in a fresh clone of 8bcc375, in one go, and its row
+gives the signoff figures on the ECO stage's database, as for run 19.
+Run 23 is the trial metal-only change on run 22's database, stopped on
+DRT-1231 in its incremental route after 742 markers; it has no record.
