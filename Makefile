@@ -117,9 +117,9 @@ eco:
 	    if [ $$status -eq 124 ] || [ $$status -eq 137 ]; then \
 	      reason="ran past $(ECO_ROUTE_MINUTES) min and was stopped"; \
 	    else \
-	      reason=$$(grep -m 1 -o 'ERROR [A-Z]*-[0-9]*.*' $(ECO_LOGS)/6_0_eco_route.log || \
-	        echo "ended with exit status $$status and no error line"); \
-	      reason="stopped on $$reason"; \
+	      reason=$$(grep -m 1 -o '\[ERROR [A-Z]*-[0-9]*\].*' $(ECO_LOGS)/6_0_eco_route.log); \
+	      reason=$${reason:+stopped on $$reason}; \
+	      reason=$${reason:-ended with exit status $$status and no error line}; \
 	    fi; \
 	    echo "eco: the incremental route $$reason; the whole block is routed again in a new session"; \
 	    echo "$$reason" > $(ECO_LOGS)/6_0_eco_fallback.txt; \

@@ -16,114 +16,16 @@ proc elapsed {step} {
 
 source $::env(FASTROUTE_TCL)
 
-# Whether a point lies on a pin shape of the net on the given layer
-proc point_on_pin {net layer x y} {
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    lassign [$inst getOrigin] origin_x origin_y
-    switch [$inst getOrient] {
-      R0   { set sx 1;  set sy 1 }
-      MX   { set sx 1;  set sy -1 }
-      MY   { set sx -1; set sy 1 }
-      R180 { set sx -1; set sy -1 }
-      default { utl::error FLW 948 "[$inst getName] has orientation [$inst getOrient]" }
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] != $layer} {
-          continue
-        }
-        set x1 [expr {$origin_x + $sx * [$shape xMin]}]
-        set x2 [expr {$origin_x + $sx * [$shape xMax]}]
-        set y1 [expr {$origin_y + $sy * [$shape yMin]}]
-        set y2 [expr {$origin_y + $sy * [$shape yMax]}]
-        if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
-          return 1
-        }
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach shape [$bpin getBoxes] {
-        if {[$shape getTechLayer] == $layer && $x >= [$shape xMin] && $x <= [$shape xMax]
-            && $y >= [$shape yMin] && $y <= [$shape yMax]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
+source $::env(FLOW_DIR)/scripts/kept_wires.tcl
 
 # ----------------------------------------------------------------------------
 # Wires and guides
 # ----------------------------------------------------------------------------
 
 if {$mode eq "incremental"} {
-  # A wire that the flow's route split at a worker's edge keeps a truncated
-  # end there. Where that end lies on a pin of its own net and the pin's
-  # access points lie across the edge, the first iteration, which reads
-  # every kept wire in every worker, stops on DRT-1231 (run 19's database:
-  # the SE pin of u_payload.younger_packet_q[6], at x = 47.880 um). Such nets
-  # lose their wires and are routed again on their guides.
-  set grid [$block getGCellGrid]
-  set lines_x [lsort -integer [$grid getGridX]]
-  set lines_y [lsort -integer [$grid getGridY]]
-  set split_nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] == "NULL"} {
-      continue
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin [$net getWire]
-    set layer ""
-    while {1} {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} {
-        break
-      }
-      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
-          || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VIA
-          || $op == $odb::dbWireDecoder_TECH_VIA} {
-        set layer [$decoder getLayer]
-        continue
-      }
-      if {$op != $odb::dbWireDecoder_POINT_EXT} {
-        continue
-      }
-      lassign [$decoder getPoint_ext] x y extension
-      if {$extension != 0 || ([lsearch -sorted -integer $lines_x $x] < 0
-                               && [lsearch -sorted -integer $lines_y $y] < 0)} {
-        continue
-      }
-      if {[point_on_pin $net $layer $x $y]} {
-        lappend split_nets $net
-        break
-      }
-    }
-  }
-  foreach net $split_nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-
-  # A wire read back from the database has lost the taper of its pin stubs,
-  # so a kept wire of a net with the trunk rule is checked at double spacing
-  # beside the rails, and the router does not rip clock trunks up to mend
-  # it (594 of the 595 markers left after five iterations on run 19's
-  # database). Those nets are routed again as well.
-  set rule_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rule_nets
-    }
-  }
+  # Nets whose kept wires the router cannot read back (kept_wires.tcl)
+  set split_nets [drop_split_wires $block]
+  set rule_nets [drop_rule_wires $block]
 
   # The detailed router lays track assignment's wires over the old wires of
   # every net that has guides (run 12: 1,579,602 markers), so the nets that
@@ -147,7 +49,7 @@ if {$mode eq "incremental"} {
     }
   }
   set iterations [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 16}]
-  puts "eco: [llength $split_nets] nets with a split end on a pin and $rule_nets nets with a non-default rule lose their wires"
+  puts "eco: [llength $split_nets] nets with a split end on a pin and [llength $rule_nets] nets with a non-default rule lose their wires"
   puts "eco: incremental route of $unrouted nets, guides cleared on $cleared routed nets"
 } elseif {$mode eq "full"} {
   if {[info exists ::env(ECO_FALLBACK)] && [file exists $::env(ECO_FALLBACK)]} {

@@ -123,6 +123,17 @@ puts "metal eco: [dict size $cells_before] cells, [llength $fill_before] fill ce
 elapsed "database read"
 
 # ----------------------------------------------------------------------------
+# Wires that the router cannot keep
+# ----------------------------------------------------------------------------
+
+# Nets with a split end on one of their pins stop the route on DRT-1231
+# (kept_wires.tcl), so they lose their wires and are routed with the edit.
+source $::env(FLOW_DIR)/scripts/kept_wires.tcl
+set split_nets [drop_split_wires $block]
+puts "metal eco: [llength $split_nets] nets with a split end on a pin lose their wires"
+elapsed "wires checked"
+
+# ----------------------------------------------------------------------------
 # Edit
 # ----------------------------------------------------------------------------
 
@@ -247,6 +258,22 @@ puts "metal eco: guides put aside on [dict size $saved] routed nets"
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# The clock trunks keep their wires. Read back, a trunk wire has lost the
+# taper of its pin stubs and is checked at the rule's double spacing beside
+# the rails (742 M2 spacing markers after two iterations on the 1.1
+# database), so the rule is lifted from the trunk nets that keep their wires
+# for the route and put back after it. Removing those wires instead would
+# route the trunks again and move the clock arrivals that hold was closed on.
+set lifted_rules {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    lappend lifted_rules [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
+puts "metal eco: rule lifted from [llength $lifted_rules] trunk nets that keep their wires"
+
+
 set route_iters    [expr {[info exists ::env(METAL_ECO_ROUTE_ITERS)] ? $::env(METAL_ECO_ROUTE_ITERS) : 8}]
 set route_attempts [expr {[info exists ::env(METAL_ECO_ROUTE_ATTEMPTS)] ? $::env(METAL_ECO_ROUTE_ATTEMPTS) : 3}]
 if {$route_attempts < 1} {
@@ -349,6 +376,11 @@ if {$markers > 0} {
 }
 elapsed "detailed route"
 
+foreach pair $lifted_rules {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
+
 dict for {name guides} $saved {
   set net [$block findNet $name]
   foreach guide $guides {
@@ -396,6 +428,8 @@ set rerouted [lsort -unique [concat $routed_nets $moved_nets]]
 puts "metal eco: cells_added     $cells_added"
 puts "metal eco: spares_used     [llength $spares_used] ([join $spares_used {, }])"
 puts "metal eco: nets_rerouted   [llength $rerouted] ([llength $changed_nets] with changed pins,\
-  [llength $unrouted_nets] without wires, [llength $moved_nets] others moved by the router)"
+  [llength $split_nets] with a split end on a pin,\
+  [expr {[llength $unrouted_nets] - [llength $split_nets]}] others without wires,\
+  [llength $moved_nets] others moved by the router)"
 puts "metal eco: nets            [lrange $rerouted 0 19]"
 puts [format "metal eco: time            %.1f min" [expr {([clock seconds] - $started) / 60.0}]]

@@ -1,0 +1,130 @@
+# =============================================================================
+# kept_wires.tcl    Routed wires that an incremental detailed route cannot keep
+# =============================================================================
+
+# Sourced by eco_route.tcl (the ECO stage) and metal_eco.tcl (metal-only
+# ECOs). The detailed router reads every kept wire back from the database,
+# and two kinds of wire then stop it or leave markers that it does not
+# mend, so the nets that carry them lose their wires and are routed again.
+#
+# - A wire that the flow's route split at a worker's edge keeps a truncated
+#   end there. Where that end lies on a pin of its own net and the pin's
+#   access points lie across the edge, the first iteration, which reads
+#   every kept wire in every worker, stops on DRT-1231 (run 19's database:
+#   the SE pin of u_payload.younger_packet_q[6], at x = 47.880 um; the 1.1
+#   database: the SE pin of u_aligner.cell_rotation[5]).
+# - A wire read back from the database has lost the taper of its pin stubs,
+#   so a kept wire of a net with the trunk's non-default rule is checked at
+#   double spacing beside the rails. On run 19's database that gave 594 of
+#   the 595 markers left after five iterations. The ECO stage removes those
+#   wires too; a metal-only ECO keeps them and lifts the rule from their
+#   nets for the detailed route instead (metal_eco.tcl).
+
+# Whether a point lies on a pin shape of the net on the given layer
+proc point_on_pin {net layer x y} {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getOrigin] origin_x origin_y
+    switch [$inst getOrient] {
+      R0   { set sx 1;  set sy 1 }
+      MX   { set sx 1;  set sy -1 }
+      MY   { set sx -1; set sy 1 }
+      R180 { set sx -1; set sy -1 }
+      default { utl::error FLW 948 "[$inst getName] has orientation [$inst getOrient]" }
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] != $layer} {
+          continue
+        }
+        set x1 [expr {$origin_x + $sx * [$shape xMin]}]
+        set x2 [expr {$origin_x + $sx * [$shape xMax]}]
+        set y1 [expr {$origin_y + $sy * [$shape yMin]}]
+        set y2 [expr {$origin_y + $sy * [$shape yMax]}]
+        if {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)} {
+          return 1
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        if {[$shape getTechLayer] == $layer && $x >= [$shape xMin] && $x <= [$shape xMax]
+            && $y >= [$shape yMin] && $y <= [$shape yMax]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Whether the net's wire has an end without extension on a gcell line that
+# lies on one of the net's own pins
+proc split_end_on_pin {decoder net lines_x lines_y} {
+  $decoder begin [$net getWire]
+  set layer ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VIA
+        || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [$decoder getLayer]
+      continue
+    }
+    if {$op != $odb::dbWireDecoder_POINT_EXT} {
+      continue
+    }
+    lassign [$decoder getPoint_ext] x y extension
+    if {$extension != 0 || ([lsearch -sorted -integer $lines_x $x] < 0
+                             && [lsearch -sorted -integer $lines_y $y] < 0)} {
+      continue
+    }
+    if {[point_on_pin $net $layer $x $y]} {
+      return 1
+    }
+  }
+}
+
+# Removes the wires of the nets that have a split end on one of their pins,
+# and returns those nets' names
+proc drop_split_wires {block} {
+  set grid [$block getGCellGrid]
+  set lines_x [lsort -integer [$grid getGridX]]
+  set lines_y [lsort -integer [$grid getGridY]]
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"
+        && [split_end_on_pin $decoder $net $lines_x $lines_y]} {
+      lappend nets $net
+    }
+  }
+  set names {}
+  foreach net $nets {
+    lappend names [$net getName]
+    odb::dbWire_destroy [$net getWire]
+  }
+  return $names
+}
+
+# Removes the wires of the nets that have a non-default rule, and returns
+# those nets' names
+proc drop_rule_wires {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL"} {
+      lappend names [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $names
+}
