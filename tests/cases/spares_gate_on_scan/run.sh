@@ -13,38 +13,17 @@ set -uo pipefail
 
 odb=${1:?database}
 work=${2:?work folder}
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-check="$root/flow/scripts/check_spares.py"
+case_name="spares scan case"
+source "$(dirname "$0")/../spares_case.sh"
 
-[ -f "$odb" ] || { echo "FAIL spares scan case: $odb missing"; exit 1; }
-mkdir -p "$work"
-rm -f "$work/on_scan.odb"
-
-openroad -python -no_splash -exit -threads 2 "$check" --odb "$odb" > "$work/unchanged.log" 2>&1
-status=$?
-tail -2 "$work/unchanged.log"
-if [ $status -ne 0 ] || ! grep -q "^check_spares: PASS$" "$work/unchanged.log"; then
-  echo "FAIL spares scan case: the check does not pass on the unchanged database (see $work/unchanged.log)"
-  exit 1
-fi
-
-openroad -python -no_splash -exit -threads 2 "$(dirname "$0")/scan_input.py" \
-  --odb "$odb" --out "$work/on_scan.odb" > "$work/move.log" 2>&1
-grep "^spares case:" "$work/move.log"
+spares_pass_first "$odb" "$work" "$work/on_scan.odb"
+spares_break "$(dirname "$0")/scan_input.py" "$odb" "$work/on_scan.odb" "$work/move.log"
 read -r spare pin < <(awk '/^spares case: expect/ {print $4, $5}' "$work/move.log")
-if [ -z "${spare:-}" ] || [ ! -f "$work/on_scan.odb" ]; then
-  echo "FAIL spares scan case: no input could be moved (see $work/move.log)"
-  exit 1
-fi
+spares_check_copy "$work/on_scan.odb" "$work/on_scan.log"
 
-openroad -python -no_splash -exit -threads 2 "$check" --odb "$work/on_scan.odb" > "$work/on_scan.log" 2>&1
-status=$?
-grep "^FAIL\|^check_spares: FAIL" "$work/on_scan.log"
-
-if [ $status -ne 0 ] && grep -q "^check_spares: FAIL (spares_clock_scan)$" "$work/on_scan.log" \
-   && grep "^FAIL  spares_clock_scan" "$work/on_scan.log" | grep -q "$spare $pin on the scan net"; then
-  echo "PASS spares scan case: the check fails on $pin of $spare alone"
+if spares_fails_alone spares_clock_scan "$spare $pin on the scan net" "$work/on_scan.log"; then
+  echo "PASS $case_name: the check fails on $pin of $spare alone"
   exit 0
 fi
-echo "FAIL spares scan case: the check did not fail on $pin of $spare alone (exit $status)"
+echo "FAIL $case_name: the check did not fail on $pin of $spare alone (exit $spares_status)"
 exit 1

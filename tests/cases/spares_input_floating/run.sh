@@ -13,38 +13,17 @@ set -uo pipefail
 
 odb=${1:?database}
 work=${2:?work folder}
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-check="$root/flow/scripts/check_spares.py"
+case_name="spares input case"
+source "$(dirname "$0")/../spares_case.sh"
 
-[ -f "$odb" ] || { echo "FAIL spares input case: $odb missing"; exit 1; }
-mkdir -p "$work"
-rm -f "$work/floating.odb"
-
-openroad -python -no_splash -exit -threads 2 "$check" --odb "$odb" > "$work/unchanged.log" 2>&1
-status=$?
-tail -2 "$work/unchanged.log"
-if [ $status -ne 0 ] || ! grep -q "^check_spares: PASS$" "$work/unchanged.log"; then
-  echo "FAIL spares input case: the check does not pass on the unchanged database (see $work/unchanged.log)"
-  exit 1
-fi
-
-openroad -python -no_splash -exit -threads 2 "$(dirname "$0")/float_input.py" \
-  --odb "$odb" --out "$work/floating.odb" > "$work/float.log" 2>&1
-grep "^spares case:" "$work/float.log"
+spares_pass_first "$odb" "$work" "$work/floating.odb"
+spares_break "$(dirname "$0")/float_input.py" "$odb" "$work/floating.odb" "$work/float.log"
 read -r spare pin < <(awk '/^spares case: expect/ {print $4, $5}' "$work/float.log")
-if [ -z "${spare:-}" ] || [ ! -f "$work/floating.odb" ]; then
-  echo "FAIL spares input case: no input could be disconnected (see $work/float.log)"
-  exit 1
-fi
+spares_check_copy "$work/floating.odb" "$work/floating.log"
 
-openroad -python -no_splash -exit -threads 2 "$check" --odb "$work/floating.odb" > "$work/floating.log" 2>&1
-status=$?
-grep "^FAIL\|^check_spares: FAIL" "$work/floating.log"
-
-if [ $status -ne 0 ] && grep -q "^check_spares: FAIL (spares_inputs)$" "$work/floating.log" \
-   && grep "^FAIL  spares_inputs" "$work/floating.log" | grep -q "$spare $pin open"; then
-  echo "PASS spares input case: the check fails on $pin of $spare alone"
+if spares_fails_alone spares_inputs "$spare $pin open" "$work/floating.log"; then
+  echo "PASS $case_name: the check fails on $pin of $spare alone"
   exit 0
 fi
-echo "FAIL spares input case: the check did not fail on $pin of $spare alone (exit $status)"
+echo "FAIL $case_name: the check did not fail on $pin of $spare alone (exit $spares_status)"
 exit 1

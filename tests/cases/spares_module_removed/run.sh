@@ -14,34 +14,14 @@ set -uo pipefail
 
 odb=${1:?database}
 work=${2:?work folder}
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-check="$root/flow/scripts/check_spares.py"
+case_name="spares module case"
+source "$(dirname "$0")/../spares_case.sh"
 
-[ -f "$odb" ] || { echo "FAIL spares module case: $odb missing"; exit 1; }
-mkdir -p "$work"
-rm -f "$work/removed.odb"
-
-openroad -python -no_splash -exit -threads 2 "$check" --odb "$odb" > "$work/unchanged.log" 2>&1
-status=$?
-tail -2 "$work/unchanged.log"
-if [ $status -ne 0 ] || ! grep -q "^check_spares: PASS$" "$work/unchanged.log"; then
-  echo "FAIL spares module case: the check does not pass on the unchanged database (see $work/unchanged.log)"
-  exit 1
-fi
-
-openroad -python -no_splash -exit -threads 2 "$(dirname "$0")/remove_module.py" \
-  --odb "$odb" --out "$work/removed.odb" > "$work/remove.log" 2>&1
-grep "^spares case:" "$work/remove.log"
-if ! grep -q "^spares case: expect" "$work/remove.log" || [ ! -f "$work/removed.odb" ]; then
-  echo "FAIL spares module case: no module could be removed (see $work/remove.log)"
-  exit 1
-fi
-
-openroad -python -no_splash -exit -threads 2 "$check" --odb "$work/removed.odb" > "$work/removed.log" 2>&1
-status=$?
-grep "^FAIL\|^check_spares: FAIL" "$work/removed.log"
-if [ $status -eq 0 ] || ! grep -q "^check_spares: FAIL" "$work/removed.log"; then
-  echo "FAIL spares module case: the check passes without the module (exit $status)"
+spares_pass_first "$odb" "$work" "$work/removed.odb"
+spares_break "$(dirname "$0")/remove_module.py" "$odb" "$work/removed.odb" "$work/remove.log"
+spares_check_copy "$work/removed.odb" "$work/removed.log"
+if [ $spares_status -eq 0 ] || ! grep -q "^check_spares: FAIL" "$work/removed.log"; then
+  echo "FAIL spares module case: the check passes without the module (exit $spares_status)"
   exit 1
 fi
 
