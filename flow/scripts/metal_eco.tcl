@@ -165,6 +165,18 @@ dict for {name pins} $pins_before {
   }
 }
 
+# The fill cells are taken out for the route and put back after it as they
+# were, name, master, place and orientation. A new filler_placement would
+# not give the base's fill again: it picks each filler's Vt from its
+# neighbours, and the ECO stage swapped the Vt of cells after its fill
+# (126 lines of difference on the 1.1 database).
+set fill_saved {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fill_saved [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+                          [$inst getOrient] [$inst getPlacementStatus]]
+  }
+}
 remove_fillers
 global_route -start_incremental
 
@@ -401,7 +413,17 @@ dict for {name signature} $wires_before {
 # Fill, supplies and checks
 # ----------------------------------------------------------------------------
 
-filler_placement $::env(FILL_CELLS)
+set db [ord::get_db]
+foreach fill $fill_saved {
+  lassign $fill name master x y orient status
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 984 "metal eco: fill cell $name could not be put back"
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
 global_connect
 check_placement
 
