@@ -16,9 +16,10 @@
 # - A wire read back from the database has lost the taper of its pin stubs,
 #   so a kept wire of a net with the trunk's non-default rule is checked at
 #   double spacing beside the rails. On run 19's database that gave 594 of
-#   the 595 markers left after five iterations. The ECO stage removes those
-#   wires too; a metal-only ECO keeps them and lifts the rule from their
-#   nets for the detailed route instead (metal_eco.tcl).
+#   the 595 markers left after five iterations, and 742 M2 spacing markers
+#   after two iterations on the 1.1 database. Run 22's ECO stage removed
+#   those wires, and the trunks routed again cost the fast corner 12.8 ps
+#   of hold. Their rule is now lifted for the route instead (lift_rules).
 
 # Whether a point lies on a pin shape of the net on the given layer
 proc point_on_pin {net layer x y} {
@@ -116,15 +117,25 @@ proc drop_split_wires {block} {
   return $names
 }
 
-# Removes the wires of the nets that have a non-default rule, and returns
-# those nets' names
-proc drop_rule_wires {block} {
-  set names {}
+# Lifts the non-default rule from the nets that keep their wires, and
+# returns the pairs of net and rule for restore_rules. The detailed route
+# then checks those wires at the default spacing that they already keep,
+# and the trunks keep their wires and their clock arrivals.
+proc lift_rules {block} {
+  set lifted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL"} {
-      lappend names [$net getName]
-      odb::dbWire_destroy [$net getWire]
+      lappend lifted [list $net [$net getNonDefaultRule]]
+      $net setNonDefaultRule NULL
     }
   }
-  return $names
+  return $lifted
+}
+
+# Puts the rules that lift_rules took back on their nets
+proc restore_rules {lifted} {
+  foreach pair $lifted {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
 }

@@ -270,21 +270,10 @@ puts "metal eco: guides put aside on [dict size $saved] routed nets"
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# The clock trunks keep their wires. Read back, a trunk wire has lost the
-# taper of its pin stubs and is checked at the rule's double spacing beside
-# the rails (742 M2 spacing markers after two iterations on the 1.1
-# database), so the rule is lifted from the trunk nets that keep their wires
-# for the route and put back after it. Removing those wires instead would
-# route the trunks again and move the clock arrivals that hold was closed on.
-set lifted_rules {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    lappend lifted_rules [list $net [$net getNonDefaultRule]]
-    $net setNonDefaultRule NULL
-  }
-}
+# The clock trunks keep their wires, with their rule lifted for the route
+# (kept_wires.tcl)
+set lifted_rules [lift_rules $block]
 puts "metal eco: rule lifted from [llength $lifted_rules] trunk nets that keep their wires"
-
 
 set route_iters    [expr {[info exists ::env(METAL_ECO_ROUTE_ITERS)] ? $::env(METAL_ECO_ROUTE_ITERS) : 8}]
 set route_attempts [expr {[info exists ::env(METAL_ECO_ROUTE_ATTEMPTS)] ? $::env(METAL_ECO_ROUTE_ATTEMPTS) : 3}]
@@ -388,10 +377,7 @@ if {$markers > 0} {
 }
 elapsed "detailed route"
 
-foreach pair $lifted_rules {
-  lassign $pair net rule
-  $net setNonDefaultRule $rule
-}
+restore_rules $lifted_rules
 
 dict for {name guides} $saved {
   set net [$block findNet $name]
