@@ -139,3 +139,46 @@ proc restore_rules {lifted} {
     $net setNonDefaultRule $rule
   }
 }
+
+# The geometry of a net's wire as a sorted list of its points and vias,
+# without the rule records, which a route that lifted the rule drops
+# without moving any shape. Empty for a net without wire.
+proc wire_geometry {decoder net} {
+  if {[$net getWire] == "NULL"} {
+    return {}
+  }
+  $decoder begin [$net getWire]
+  set items {}
+  set layer ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+        || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend items [list $layer {*}[$decoder getPoint]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend items [list $layer {*}[$decoder getPoint_ext]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend items [list via [[$decoder getVia] getName]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend items [list via [[$decoder getTechVia] getName]]
+    }
+  }
+  return [lsort $items]
+}
+
+# The wire geometry of every routed signal net, by net name
+proc block_geometry {block} {
+  set decoder [odb::dbWireDecoder]
+  set geometry [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] != "NULL"} {
+      dict set geometry [$net getName] [wire_geometry $decoder $net]
+    }
+  }
+  return $geometry
+}

@@ -129,6 +129,7 @@ elapsed "database read"
 # Nets with a split end on one of their pins stop the route on DRT-1231
 # (kept_wires.tcl), so they lose their wires and are routed with the edit.
 source $::env(FLOW_DIR)/scripts/kept_wires.tcl
+set geometry_before [block_geometry $block]
 set split_nets [drop_split_wires $block]
 puts "metal eco: [llength $split_nets] nets with a split end on a pin lose their wires"
 elapsed "wires checked"
@@ -248,13 +249,10 @@ write_db $::env(RESULTS_DIR)/6_0_metal_eco_edit.odb
 # still has guides, so the guides of nets that keep their wires are put
 # aside during the route and restored after it
 set saved [dict create]
-set wires_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  dict set wires_before [$net getName] [list [$wire length] [$wire count]]
   set guides {}
   foreach guide [$net getGuides] {
     lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
@@ -386,11 +384,21 @@ dict for {name guides} $saved {
   }
 }
 
-# Nets whose wires the router changed besides those that it was given
+# Nets whose wire geometry differs from the start: those that the router
+# was given, and others that it moved. The trunks keep their geometry but
+# lose the rule records of their wires, which wire_geometry leaves out.
+set geometry_after [block_geometry $block]
+set changed_wires {}
+foreach name [lsort -unique [concat [dict keys $geometry_before] [dict keys $geometry_after]]] {
+  set before [expr {[dict exists $geometry_before $name] ? [dict get $geometry_before $name] : {}}]
+  set after  [expr {[dict exists $geometry_after $name] ? [dict get $geometry_after $name] : {}}]
+  if {$before ne $after} {
+    lappend changed_wires $name
+  }
+}
 set moved_nets {}
-dict for {name signature} $wires_before {
-  set wire [[$block findNet $name] getWire]
-  if {$wire eq "NULL" || [list [$wire length] [$wire count]] ne $signature} {
+foreach name $changed_wires {
+  if {$name ni $routed_nets} {
     lappend moved_nets $name
   }
 }
@@ -439,5 +447,14 @@ puts "metal eco: nets_rerouted   [llength $rerouted] ([llength $changed_nets] wi
   [llength $split_nets] with a split end on a pin,\
   [expr {[llength $unrouted_nets] - [llength $split_nets]}] others without wires,\
   [llength $moved_nets] others moved by the router)"
+set trunks_changed 0
+foreach pair $lifted_rules {
+  if {[[lindex $pair 0] getName] in $changed_wires} {
+    incr trunks_changed
+  }
+}
+puts "metal eco: wires_changed   [llength $changed_wires] nets with other geometry than at the start;\
+  rule lifted from [llength $lifted_rules] trunk nets, $trunks_changed of them with other geometry"
 puts "metal eco: nets            [lrange $rerouted 0 19]"
+puts "metal eco: changed wires   [lrange $changed_wires 0 39]"
 puts [format "metal eco: time            %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
