@@ -166,6 +166,7 @@ metal-eco:
 	  METAL_ECO_EDITS=$(abspath $(METAL_ECO_EDITS))
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(METAL_ECO_CORES) do-6_report do-gds
+	$(PYTHON) flow/scripts/gds_dates.py zero $(RESULTS)/6_final.gds
 
 # =============================================================================
 # Continuous integration

@@ -17,12 +17,15 @@ synth = "build/flow/results/asap7/mre/eco/1_2_yosys.v"
 odb   = "build/flow/results/asap7/mre/trial/6_final.odb"
 gds   = "build/flow/results/asap7/mre/trial/6_final.gds"
 
-# Only spare connections and the wires of the nets on them may change
+# Only spare connections and the wires of the nets on them may change.
+# No exception is listed: the kept items (placement, base layers, clock
+# tree, pins, outline) hold for the spares too, since a metal-only change
+# moves and resizes none of them, and the frozen check fails an exception
+# that matches no change (run 23 with except = ["spare*"]).
 [frozen]
 start  = "build/flow/results/asap7/mre/eco/6_final.odb"
 keep   = ["placement", "base_layers", "clock_tree", "pins", "outline"]
-except = ["spare*"]
-reason = "metal-only ECO on the released database of 1.1: the spare cells' pins change nets, and no cell, fill or pin of the base moves, changes or is added, so only the spares are excepted"
+reason = "metal-only ECO on the released database of 1.1: the spare cells' pins change nets, and no cell, fill or pin of the base or of the spares moves, changes or is added"
 
 # =============================================================================
 # Modes

@@ -25,7 +25,7 @@ source $::env(FLOW_DIR)/scripts/kept_wires.tcl
 if {$mode eq "incremental"} {
   # Nets whose kept wires the router cannot read back (kept_wires.tcl)
   set split_nets [drop_split_wires $block]
-  set lifted_rules [lift_rules $block]
+  set rule_nets [drop_rule_wires $block]
 
   # The detailed router lays track assignment's wires over the old wires of
   # every net that has guides (run 12: 1,579,602 markers), so the nets that
@@ -49,7 +49,7 @@ if {$mode eq "incremental"} {
     }
   }
   set iterations [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 16}]
-  puts "eco: [llength $split_nets] nets with a split end on a pin lose their wires, and [llength $lifted_rules] nets keep theirs with their non-default rule lifted for the route"
+  puts "eco: [llength $split_nets] nets with a split end on a pin and [llength $rule_nets] nets with a non-default rule lose their wires"
   puts "eco: incremental route of $unrouted nets, guides cleared on $cleared routed nets"
 } elseif {$mode eq "full"} {
   if {[info exists ::env(ECO_FALLBACK)] && [file exists $::env(ECO_FALLBACK)]} {
@@ -68,7 +68,6 @@ if {$mode eq "incremental"} {
     }
   }
   set iterations 64
-  set lifted_rules {}
   puts "eco: full route on the edited database's global route, $destroyed wires removed"
 } else {
   utl::error FLW 946 "ECO_ROUTE_MODE must be incremental or full, not $mode"
@@ -103,8 +102,6 @@ if {$markers > 0} {
 if {![design_is_routed]} {
   utl::error FLW 941 "the $mode route left nets unrouted"
 }
-
-restore_rules $lifted_rules
 
 # The platform has no antenna diode, so a violation can only be reported
 check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log

@@ -17,9 +17,13 @@
 #   so a kept wire of a net with the trunk's non-default rule is checked at
 #   double spacing beside the rails. On run 19's database that gave 594 of
 #   the 595 markers left after five iterations, and 742 M2 spacing markers
-#   after two iterations on the 1.1 database. Run 22's ECO stage removed
-#   those wires, and the trunks routed again cost the fast corner 12.8 ps
-#   of hold. Their rule is now lifted for the route instead (lift_rules).
+#   after two iterations on the 1.1 database. The ECO stage removes those
+#   wires (drop_rule_wires), so that the trunks are routed again under
+#   their rule. The metal-only ECO, which routes a few nets, keeps them and
+#   lifts the rule for its route (lift_rules). Lifting it in the ECO stage,
+#   which routes some 6,000 nets, let new wires come to the default spacing
+#   from the trunks, and fast-corner hold after the route fell from -9.80
+#   to -15.76 ps on run 22's edited database (run 24).
 
 # Whether a point lies on a pin shape of the net on the given layer
 proc point_on_pin {net layer x y} {
@@ -117,10 +121,24 @@ proc drop_split_wires {block} {
   return $names
 }
 
+# Removes the wires of the nets that have a non-default rule, and returns
+# those nets' names
+proc drop_rule_wires {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL"} {
+      lappend names [$net getName]
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $names
+}
+
 # Lifts the non-default rule from the nets that keep their wires, and
 # returns the pairs of net and rule for restore_rules. The detailed route
 # then checks those wires at the default spacing that they already keep,
-# and the trunks keep their wires and their clock arrivals.
+# and the trunks keep their wires, but new wires may come to the default
+# spacing from them.
 proc lift_rules {block} {
   set lifted {}
   foreach net [$block getNets] {
