@@ -23,7 +23,7 @@ OPENROAD   = openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-flow ci-early ci-cases \
         check-names check-layout pins bumps \
-        early-ir clock-slew congestion picture spare-picture routed-picture views views-keep signoff signoff-run final-checks ir-report clean
+        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-run final-checks ir-report clean
 
 all: final
 
@@ -167,6 +167,15 @@ metal-eco:
 	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.sdc
 	$(ORFS) NUM_CORES=$(METAL_ECO_CORES) do-6_report do-gds
 	$(PYTHON) flow/scripts/gds_dates.py zero $(RESULTS)/6_final.gds
+
+# What a metal-only ECO changed in the GDS against the released one, inside
+# WINDOW (X1,Y1,X2,Y2 in um), for example
+#   make eco-picture VARIANT=trial WINDOW=182,22,202,40
+eco-picture:
+	@test -n "$(WINDOW)" || { echo "eco-picture: WINDOW names no part of the die"; exit 1; }
+	mkdir -p runs
+	klayout -zz -r flow/scripts/eco_picture.py -rd before=$(METAL_ECO_SOURCE)/6_final.gds \
+	  -rd after=$(RESULTS)/6_final.gds -rd window=$(WINDOW) -rd image=$(CURDIR)/runs/metal_eco_$(VARIANT).png
 
 # =============================================================================
 # Continuous integration
