@@ -444,7 +444,7 @@ the last column are recorded under runs/.
        tied low. They are DFFHQNx1, a non-scan master, because the scan
        stitching takes every SDF* cell and the floorplan check fails a
        scan flop on no chain.
-     - constrained and clocks in the release run (run 21) and in CI's
+     - constrained and clocks in the release run (run 22) and in CI's
        early run
    * - R22
      - The ECO stage's full route after failed incremental attempts in
@@ -454,7 +454,7 @@ the last column are recorded under runs/.
        incremental route is bounded by iterations and time, and the
        fallback full route runs in a fresh session from the edited
        database.
-     - The ECO stage's log in the release run's record (run 21)
+     - The ECO stage's log in the release run's record (run 22)
    * - R23
      - The first ``make signoff`` of a new release compares its views
        with the committed views of the last release, so rebuilt fails,
@@ -462,7 +462,7 @@ the last column are recorded under runs/.
      - The release closes as release 1.0 did. The run's views, record
        and pending list are committed, then ``signoff run --release``
        on the same database must pass.
-     - The release run of 1.1 (run 21)
+     - The release run of 1.1 (run 22)
    * - R24
      - A spare check that requires every spare to be tied and unloaded
        fails on any later ECO database that uses spares, so the next
@@ -471,7 +471,7 @@ the last column are recorded under runs/.
        output is loaded. The rules apply to free spares, and used ones
        are listed by name.
      - The spare check and its failing cases, on the release database
-       and on the trial change (run 22)
+       and on the trial change (run 23)
    * - R25
      - A trial ECO built with ``make eco`` starts from the variant's
        5_route.odb, which loses the timing ECO's cells and Vt swaps, so
@@ -479,7 +479,7 @@ the last column are recorded under runs/.
        changed, and its Vt step changes base layers.
      - The trial starts from a copy of the released 6_final.odb and its
        SDC, and runs only the edit and the incremental route.
-     - The trial's frozen run (run 22)
+     - The trial's frozen run (run 23)
 
 7. ECO route of release 1.1
 ===========================
@@ -509,4 +509,60 @@ not read guides where it stops.
      - Wires read back from the database carry no taper, so kept wires
        of the clock_trunk nets were checked at double spacing at their
        pins beside the rails (594 markers that five iterations left).
-     - Nets with a non-default rule (173) are routed again.
+     - Nets with a non-default rule (173) are routed again (section 8
+       gives the metal-only route's handling).
+
+8. Metal-only ECO of release 1.2
+================================
+
+The trial metal-only change on release 1.1's database (run 23) and a
+trial of its route in the ECO stage (run 24) met the causes below. The
+runs are recorded under runs/.
+
+.. list-table:: Causes found in runs 23 and 24
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Class
+     - Cause
+     - Fix
+   * - DRT-1231
+     - The metal-only route kept every wire, so the split ends of
+       section 7 stopped it too (u_aligner.cell_rotation[5] SE, after
+       742 markers).
+     - The split-end check of the ECO stage is shared (kept_wires.tcl),
+       and those nets (54) lose their wires.
+   * - markers
+     - Kept trunk wires read back without taper are checked at double
+       spacing (section 7). Removing their wires, as the ECO stage
+       does, routes the released clock trunks again, and that route
+       still had 4,441 markers at the start of its second iteration.
+     - The metal-only route lifts the rule from the 176 trunk nets that
+       keep their wires and puts it back after the route. Their shapes
+       stay as released (0 of 176 changed); only the rule records in
+       their wires are dropped.
+   * - fill
+     - A new filler_placement after the route did not give the base's
+       fill again: it takes each filler's Vt from its neighbours, and
+       the ECO stage swapped Vt after placing its fill (126 lines of
+       difference), so the script stopped on its own fill check.
+     - The fill is taken out for the route and put back as it was, by
+       name, master, place and orientation.
+   * - count
+     - Rerouted nets were found by each wire's length and record count,
+       which counted the 176 trunks as moved after their rule records
+       were dropped.
+     - Nets are compared by wire geometry (points and vias): 32 nets
+       changed, 58 were routed.
+   * - frozen
+     - The trial's configuration listed except = ["spare*"]. A
+       metal-only change moves no spare, so the exception matched no
+       change, and the frozen check fails such an exception.
+     - No exception is listed; the spares are held to the kept items
+       like every other cell.
+   * - hold
+     - Lifting the trunk rule in the ECO stage, which routes some 6,000
+       nets, let new wires come to the default spacing from the trunks:
+       fast-corner hold after the route fell from -9.80 to -15.76 ps,
+       slow setup from +5.00 to +2.96 ps (run 24).
+     - Not taken: the ECO stage removes the trunk wires as before.
