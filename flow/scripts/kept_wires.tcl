@@ -135,37 +135,51 @@ proc drop_rule_wires {block} {
 }
 
 # Lifts the non-default rule from the nets that keep their wires, and
-# returns the pairs of net and rule for restore_rules. The detailed route
-# then checks those wires at the default spacing that they already keep,
-# and the trunks keep their wires, but new wires may come to the default
-# spacing from them.
+# returns, for restore_rules, each net with its rule and a copy of its wire.
+# The detailed route then checks those wires at the default spacing that
+# they already keep, and the trunks keep their wires, but new wires may come
+# to the default spacing from them. The router writes a lifted net's wire
+# back without its rule records, so that its DEF gives every segment as
+# TAPER; the copy keeps them.
 proc lift_rules {block} {
   set lifted {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getNonDefaultRule] != "NULL" && [$net getWire] != "NULL"} {
-      lappend lifted [list $net [$net getNonDefaultRule]]
+      set held [odb::dbWire_create $block]
+      $held append [$net getWire]
+      lappend lifted [list $net [$net getNonDefaultRule] $held]
       $net setNonDefaultRule NULL
     }
   }
   return $lifted
 }
 
-# Puts the rules that lift_rules took back on their nets
+# Puts the rules that lift_rules took back on their nets, and each net's
+# copied wire back in place of the routed one where the two have the same
+# geometry. Returns how many wires were put back.
 proc restore_rules {lifted} {
-  foreach pair $lifted {
-    lassign $pair net rule
+  set decoder [odb::dbWireDecoder]
+  set restored 0
+  foreach triple $lifted {
+    lassign $triple net rule held
     $net setNonDefaultRule $rule
+    if {[$net getWire] != "NULL"
+        && [wire_geometry $decoder [$net getWire]] eq [wire_geometry $decoder $held]} {
+      odb::dbWire_destroy [$net getWire]
+      $held attach $net
+      incr restored
+    } else {
+      odb::dbWire_destroy $held
+    }
   }
+  return $restored
 }
 
-# The geometry of a net's wire as a sorted list of its points and vias,
-# without the rule records, which a route that lifted the rule drops
-# without moving any shape. Empty for a net without wire.
-proc wire_geometry {decoder net} {
-  if {[$net getWire] == "NULL"} {
-    return {}
-  }
-  $decoder begin [$net getWire]
+# The geometry of a wire as a sorted list of its points and vias, without
+# the rule records, which a route that lifted the rule drops without moving
+# any shape
+proc wire_geometry {decoder wire} {
+  $decoder begin $wire
   set items {}
   set layer ""
   while {1} {
@@ -195,7 +209,7 @@ proc block_geometry {block} {
   set geometry [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] != "NULL"} {
-      dict set geometry [$net getName] [wire_geometry $decoder $net]
+      dict set geometry [$net getName] [wire_geometry $decoder [$net getWire]]
     }
   }
   return $geometry

@@ -269,7 +269,7 @@ puts "metal eco: guides put aside on [dict size $saved] routed nets"
 # ----------------------------------------------------------------------------
 
 # The clock trunks keep their wires, with their rule lifted for the route
-# (kept_wires.tcl)
+# and a copy of each wire held aside (kept_wires.tcl)
 set lifted_rules [lift_rules $block]
 puts "metal eco: rule lifted from [llength $lifted_rules] trunk nets that keep their wires"
 
@@ -375,7 +375,9 @@ if {$markers > 0} {
 }
 elapsed "detailed route"
 
-restore_rules $lifted_rules
+set restored_wires [restore_rules $lifted_rules]
+puts "metal eco: rule put back on [llength $lifted_rules] trunk nets, and [expr {[llength $lifted_rules] - $restored_wires}] of them keep\
+  the router's wire; the others have their released wire again, with its rule records"
 
 dict for {name guides} $saved {
   set net [$block findNet $name]
@@ -385,8 +387,8 @@ dict for {name guides} $saved {
 }
 
 # Nets whose wire geometry differs from the start: those that the router
-# was given, and others that it moved. The trunks keep their geometry but
-# lose the rule records of their wires, which wire_geometry leaves out.
+# was given, and others that it moved. wire_geometry leaves out the rule
+# records, which the router drops from the trunks' wires.
 set geometry_after [block_geometry $block]
 set changed_wires {}
 foreach name [lsort -unique [concat [dict keys $geometry_before] [dict keys $geometry_after]]] {
@@ -454,7 +456,8 @@ foreach pair $lifted_rules {
   }
 }
 puts "metal eco: wires_changed   [llength $changed_wires] nets with other geometry than at the start;\
-  rule lifted from [llength $lifted_rules] trunk nets, $trunks_changed of them with other geometry"
+  rule lifted from [llength $lifted_rules] trunk nets, $trunks_changed of them with other geometry,\
+  [expr {[llength $lifted_rules] - $restored_wires}] without their released wire"
 puts "metal eco: nets            [lrange $rerouted 0 19]"
 puts "metal eco: changed wires   [lrange $changed_wires 0 39]"
 puts [format "metal eco: time            %.1f min" [expr {([clock seconds] - $started) / 60.0}]]
