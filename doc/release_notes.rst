@@ -7,7 +7,8 @@
 Rennes-MRE release notes
 ==========================
 
-1. Release 1.1
+@@R12@@
+2. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 22 (runs/22_release.rst): ``make
@@ -19,7 +20,7 @@ signoff/mre.toml --release`` on that database, in a checkout of commit
 SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults
 had nothing to judge. No target, budget, derate or margin was eased.
 
-1.1 Changes against release 1.0
+2.1 Changes against release 1.0
 -------------------------------
 
 * Spare cells in the base: 83 modules of 25 cells (2,075 cells,
@@ -45,9 +46,9 @@ After commit 8bcc375 the flow is unchanged. Later commits add the
 metal-only ECO scripts and the trial's configuration, documents, the
 kept views, the record and the pending list, drop the spare check from
 CI on the globally placed database, and fix the SLVT case's script,
-which stopped on the marked spare gates in run 22 (section 1.4).
+which stopped on the marked spare gates in run 22 (section 2.4).
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures below are run 22's, at SS, TT and FF in the four modes.
@@ -76,7 +77,7 @@ The figures below are run 22's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-1.3 Views
+2.3 Views
 ---------
 
 The views were built by ``make views`` from run 22's ECO database and
@@ -109,7 +110,7 @@ zero, so a rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-1.4 Listed misses and open items
+2.4 Listed misses and open items
 --------------------------------
 
 * The project checks of run 22 failed on one case: the SLVT case's
@@ -132,7 +133,7 @@ zero, so a rebuild of the same database repeats it.
 Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a
 clone beside the locked limits, then ``make signoff``.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 19 (runs/19_signoff.rst): ``make
@@ -149,7 +150,7 @@ that of 7e53efb; the commits after 7e53efb change only documents, the
 kept views (the IR report joined them after the release run), the
 sign-off record and the pending list.
 
-2.1 Results
+3.1 Results
 -----------
 
 The figures below are the release run's and the project's checks', at SS, TT and FF in the four
@@ -175,7 +176,7 @@ modes func, shift, capture and mbist.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-2.2 Views
+3.2 Views
 ---------
 
 The views were built by ``make views`` from run 19's ECO database and
@@ -231,7 +232,7 @@ damaged copy fails its check. Sign-off's rebuilt check found the kept
 abstract, models, constraints, pin order and bumps equal to those just
 built.
 
-2.3 Open items and known limits
+3.3 Open items and known limits
 -------------------------------
 
 One own item stays open in signoff/pending: the ECO stage routes the

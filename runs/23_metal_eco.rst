@@ -19,7 +19,7 @@ load of net11963 (the D pin of u_config.readback_slots[2].entry_q[110])
 behind the two INVx2 spares of module spare_m13 in series. The pin was
 picked by eco/trial_pick.tcl for its slack (420.6 ps of setup and
 92.6 ps of hold with the flow's constraints). The final attempt ran
-from commit e0ad756 on 8 threads and took 28 min: 20.9 min for the
+from commit cfebc18 on 8 threads and took 26.7 min: 19.3 min for the
 metal-only session, then the flow's final report and GDS.
 
 The change was judged with ``signoff run signoff/mre_trial.toml --only
@@ -48,8 +48,11 @@ pins and outline.
                                                 frozen alone, on the unmatched except =
                                                 ["spare*"]; routing, drc, lvs, equiv and slack
                                                 passed (setup +4.96 ps, hold +1.20 ps)
-   5   as 4, nets counted by geometry, no       passed, below
-       frozen exception
+   5   as 4, nets counted by geometry, no       passed the six checks (setup +4.96 ps, hold
+       frozen exception                         +1.20 ps); signoff counted 208 nets rerouted,
+                                                the 176 trunks among them (below)
+   6   as 5, each trunk's wire held aside and   passed, below
+       attached again after the route
    === ======================================== ================================================
 
 The causes and fixes are in the Rennes-MRE design review, section 8.
@@ -57,7 +60,7 @@ The causes and fixes are in the Rennes-MRE design review, section 8.
 3. Result
 =========
 
-The metal-only session printed:
+The metal-only session of attempt 6 printed:
 
 .. code-block:: text
 
@@ -66,11 +69,12 @@ The metal-only session printed:
    metal eco: 2 spares used: spare_m13_inv_1 spare_m13_inv_2
    metal eco: rule lifted from 176 trunk nets that keep their wires
    metal eco: detailed route ended with 0 markers, at most 8 iterations
+   metal eco: rule put back on 176 trunk nets, and 0 of them keep the router's wire; the others have their released wire again, with its rule records
    metal eco: after the route: cells_added 0, cells_removed 0, cells_changed 0
    metal eco: cells_added     0
    metal eco: nets_rerouted   58 (4 with changed pins, 54 with a split end on a pin, 0 others without wires, 0 others moved by the router)
-   metal eco: wires_changed   32 nets with other geometry than at the start; rule lifted from 176 trunk nets, 0 of them with other geometry
-   metal eco: time            20.9 min
+   metal eco: wires_changed   32 nets with other geometry than at the start; rule lifted from 176 trunk nets, 0 of them with other geometry, 0 without their released wire
+   metal eco: time            19.3 min
 
 The router ran three iterations (167, 4 and 0 markers). Of the 58 nets
 that it was given, 32 came out with other wires than at the start: the
@@ -79,26 +83,22 @@ and the load, and the tie net spare_m13_zero) and 28 of the split-end
 nets.
 
 The signoff run's frozen check gave cells_added 0, cells_removed 0,
-cells_resized 0, cells_moved 0 and nets_rerouted 208. Its 208 are the
-32 nets above and the 176 trunk nets. The trunks' shapes are those of
-the release (0 of 176 with other geometry), but the router wrote their
-wires back without the rule records, so the trial's DEF gives each of
-their segments as TAPER where the released DEF gives them under the
-clock_trunk rule, for example:
+cells_resized 0, cells_moved 0 and nets_rerouted 32, the 32 nets above.
+In attempt 5 it had counted 208: the trunks kept their shapes (0 of 176
+with other geometry), but the router wrote their wires back without the
+rule records, so that DEF gave each trunk segment as TAPER where the
+released DEF gives it under the clock_trunk rule:
 
 .. code-block:: text
 
-   released   - clknet_0_clk_regs ( ... ) + USE CLOCK + NONDEFAULTRULE clock_trunk
-                + ROUTED M3 ( 138537 87324 ) ( * 87327 )
-   trial      - clknet_0_clk_regs ( ... ) + USE CLOCK + NONDEFAULTRULE clock_trunk
-                + ROUTED M3 TAPER ( 138537 87324 ) ( * 87327 )
+   released    - clknet_0_clk_regs ( ... ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+                 + ROUTED M3 ( 138537 87324 ) ( * 87327 )
+   attempt 5   - clknet_0_clk_regs ( ... ) + USE CLOCK + NONDEFAULTRULE clock_trunk
+                 + ROUTED M3 TAPER ( 138537 87324 ) ( * 87327 )
 
-A tool that reads the trial's DEF therefore holds those trunk segments to
-the default spacing, not to the rule's double spacing, although every
-shape keeps the spacing it was routed at. This is listed as open: the
-script could hold each trunk's wire before the route and attach it again
-after it, where the geometry is unchanged, but that was not written or
-run.
+Attempt 6 holds a copy of each trunk's wire during the route and
+attaches it again afterwards, so its DEF gives the trunks as released
+(5,365 TAPER segments in both, those of the other rule nets' pin stubs).
 
 .. table:: Signoff run of the trial change (signoff 1.6d)
 
@@ -113,14 +113,14 @@ run.
                      does not judge, since stock blocks break them too
    lvs       pass    7 of 7 items
    equiv     pass    6 of 6 items, with scan_en and test_mode at 0
-   slack     pass    84 of 84 items; setup +4.96 ps, hold +1.20 ps
-                     (release 1.1: +5.0 ps, +1.6 ps)
+   slack     pass    84 of 84 items; setup +5.00 ps, hold +1.58 ps, as
+                     release 1.1's
    ========= ======= =====================================================
 
 The verdict was SIGNOFF PARTIAL, as ``--only`` leaves the other checks
-out (runs/23_metal_eco_signoff.txt). The spare check (``make spare-check`` on the trial's final
-database) passed with its three failing cases, and listed the two
-inverters as used:
+out (runs/23_metal_eco_signoff.txt). The spare check (``make
+spare-check`` on attempt 6's final database) passed with its three
+failing cases, and listed the two inverters as used:
 
 .. code-block:: text
 

@@ -45,7 +45,8 @@ own record, named in the last column.
    20   global route           +25.2 ps  0          +10.0 ps 0        n/a   n/a        20_spares.rst
    21   ECO route, stopped     n/a       n/a        n/a      n/a      595   n/a        21_eco_route.rst
    22   ECO, release run       +5.0 ps   0          +1.6 ps  0        0     16,106 um2 22_release.rst
-   23   metal ECO, stopped     n/a       n/a        n/a      n/a      742   n/a        n/a
+   23   metal ECO, trial       +5.0 ps   0          +1.6 ps  n/a      0     n/a        23_metal_eco.rst
+   24   ECO route, trial       +3.0 ps   0          -15.8 ps n/a      0     n/a        24_eco_rule_lifted.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -122,5 +123,9 @@ database; its row gives the markers of the session that was stopped in
 its seventh iteration, and its record the later sessions. Run 22 is
 ``make signoff`` in a fresh clone of 8bcc375, in one go, and its row
 gives the signoff figures on the ECO stage's database, as for run 19.
-Run 23 is the trial metal-only change on run 22's database, stopped on
-DRT-1231 in its incremental route after 742 markers; it has no record.
+Run 23 is the trial metal-only change on run 22's database, in six
+attempts: the first stopped on DRT-1231 after 742 markers, and the row
+gives the last one's figures from its signoff run (setup at SS and hold
+at FF, as for run 19). Run 24 is one incremental route of the ECO stage
+on a copy of run 22's edited database with the trunk rule lifted; its
+row gives the stage's own figures after that route, before any Vt step.
