@@ -7,7 +7,151 @@
 Rennes-MRE release notes
 ==========================
 
-@@R12@@
+1. Release 1.2
+==============
+
+Release 1.2 is the layout of run 25 (runs/25_release.rst): ``make
+signoff`` in a fresh clone of commit e0ad756, beside the locked limits,
+in one go, and its ECO stage's database (variant ``eco``). The RTL is
+the one frozen at commit 279b9d7, unchanged. ``signoff run signoff/mre.toml --release`` on that database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge (runs/25_release_check.txt). No target, budget, derate or margin was eased.
+
+1.1 Changes against release 1.1
+-------------------------------
+
+* The metal-only ECO (``make metal-eco``) removes the wires of the nets
+  with a split end on one of their pins, as the ECO stage does, and
+  lifts the clock trunk's rule from the trunks for its route, holding
+  each trunk's wire aside and attaching it again after the route where
+  its geometry is unchanged. It puts the fill back as it was, counts
+  rerouted nets by wire geometry, and writes its GDS with zero dates.
+  The causes are in the Rennes-MRE design review, section 8.
+* The trial metal-only change on release 1.1 (run 23) passed frozen,
+  routing, drc, lvs, equiv and slack (section 1.4).
+* ``make eco-picture`` draws what a metal-only change altered in the
+  GDS inside a window.
+* The checks of the split ends and the trunk rule are one file shared
+  by the ECO stage and the metal-only ECO (kept_wires.tcl); the ECO
+  stage's behaviour is that of release 1.1. A trial that lifted the
+  trunk rule in the ECO stage too (run 24) lost hold and was not taken.
+* The failing cases of the spare check share their steps, and the
+  SLVT case skips the marked spare gates; both ran inside ``make
+  signoff`` in one go.
+* The ECO stage's fallback line quotes the incremental route's error,
+  or its exit status where it printed none.
+
+The flow that builds the layout is that of release 1.1; commit e0ad756
+differs from it in the scripts named above and in test scripts. Later
+commits change only the metal-only ECO's script, the picture target,
+documents, the kept views, the record and the pending list.
+
+1.2 Results
+-----------
+
+The figures below are run 25's, at SS, TT and FF in the four modes.
+
+.. table:: Sign-off figures of release 1.2 (run 25)
+
+   ================================ =========================================
+   Item                             Result
+   ================================ =========================================
+   Setup                            +5.0 ps (func, capture, mbist at SS)
+   Hold                             +1.6 ps at FF, +8.2 ps at TT, +11.0 ps
+                                    at SS
+   Clock slew at TT                 43.2 ps, at most 60
+   Port register skew (clk)         40.9 ps (capture at SS), 30.8 ps in
+                                    func at SS, at most 50
+   Slew and capacitance             no pin over its limit
+   Static IR at the workload        VDD 1.26%, VSS 1.83%, at most 2.4%
+   Static IR at 1.25 times          hand-off VDD 1.55%, VSS 2.00% (added
+                                    counting, 154.9 mW); specified counting
+                                    VDD 1.50%, VSS 1.48% at 101.6 mW
+   Power at the workload            123.9 mW at TT
+   Routing, DRC, LVS, equivalence   pass
+   Cells                            109,228 (97,549 logic, 5,696 hold,
+                                    3,908 clock, 2,075 spare), 13 macros
+   Utilization                      56.6% of the core with the macros
+   Egress throughput at peak load   436.2 Gb/s, at least 400
+   ================================ =========================================
+
+1.3 Views
+---------
+
+The views were built by ``make views`` from run 25's ECO database and
+are listed in views/manifest.toml (database SHA-256
+c6723ad75d2857d7066b3a6ef2fe821bc49913566d0cd8b213239f21dfcadc46). The GDS checksum is of a file whose dates are zero, so a
+rebuild of the same database repeats it.
+
+.. table:: Views of release 1.2
+
+   ================= =========== ================================================================ ====
+   File              Bytes       SHA-256                                                          Kept
+   ================= =========== ================================================================ ====
+   mre.gds           162,986,386 8717f8a648e4d572a8fd8edf51628151deb4c2c67a4f6d193f1daafffde52158 no
+   mre.lef               185,873 8e02b58a54b3acf501830cfa117c280c7a31b3cf6ff2f52442aba6e4e316998e yes
+   mre.sdc                11,663 43874b9690274a013d388ac000c52745547eeb9c70fc3612500e03cb9b87cc17 yes
+   mre.v              14,868,261 46f5d2061443a032aebc78bbf44b8d0ab4d20d921a79d03534f12e3a774dcb0f no
+   mre_FF.lib            900,368 9c842975ed9b61cfc13a46ecbaa7918faa62e2266e1e89957168f20a4620fa0c yes
+   mre_FF.spef       202,695,338 72e7e0a72231fbd238a8811cd2b94a82b7119713707c14b067b04de8f482ca0a no
+   mre_SS.lib            902,653 221e7fb38fe5ea9db48733f670d6f4117bf82a5da61a42f16bf344457a994e25 yes
+   mre_SS.spef       202,695,338 72e7e0a72231fbd238a8811cd2b94a82b7119713707c14b067b04de8f482ca0a no
+   mre_TT.lib            901,111 6763b2c5c0f3bca186e1cd959a584cadbc8c983c0d0de2349c3801b6b5afdfc5 yes
+   mre_TT.spef       202,695,338 72e7e0a72231fbd238a8811cd2b94a82b7119713707c14b067b04de8f482ca0a no
+   mre_bumps.csv           1,052 6e553804270ac4d3f9fe50b0e8f9e485ca66e78a3b54e4851d848e5026648c16 yes
+   mre_capture.sdc           321 a43460fba6b3de70666f25b6dfb54c6adb52a70d2fc90f5f6dde094a6045797b yes
+   mre_func.sdc              309 63862ed2169748a4c83feb29f2bf03a6177d0799f1e52287da775b52eb1536e4 yes
+   mre_ir_drop.png        23,075 beeb914205526eba567fdd8c530d56c21e92b84bb03f0a0d8571e752b6f444a4 yes
+   mre_ir_report.txt       3,053 f23c70f1fa01722a7aa45a36e659f5e938455e999c5074d6806ca09bb0a00d0c yes
+   mre_mbist.sdc             321 864b4d185925650f71a92a4974fddf49183cf34d53b50b148f754974b54e3302 yes
+   mre_pins.csv           33,839 d6755accd9104fd470c5f41dc8febd37568aeed1076f03704c225238022c78a0 yes
+   mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
+   ================= =========== ================================================================ ====
+
+1.4 Trial metal-only change
+---------------------------
+
+Run 23 (runs/23_metal_eco.rst) moved one load of net11963 behind two
+INVx2 spares of module spare_m13 on release 1.1's database, in the
+variant ``trial``, which is not released. No cell was added, moved,
+resized or removed; 58 nets were routed (the 4 of the edit and 54 with
+a split end on a pin) and 32 came out with other wires, in 19.3
+min on 8 threads. ``signoff run signoff/mre_trial.toml --only
+frozen,routing,drc,lvs,equiv,slack`` passed all six checks, with setup
++5.00 ps and hold +1.58 ps, and signoff's frozen figures gave
+cells_added 0 and nets_rerouted 32. The spare check passed on
+it and listed the two inverters as used.
+
+1.5 Listed misses and open items
+--------------------------------
+
+* Margins stay thin: setup +5.0 ps at SS, hold +1.6 ps at FF. The ECO
+  stage's incremental route costs fast-corner hold on rerouted clock
+  nets (-9.8 ps before the Vt step), which the Vt step mends with 26
+  swaps. Keeping the trunks' wires with their rule lifted made it worse
+  (run 24: -15.8 ps), so the cause is not fixed.
+* The gated clock branch of ingress slot 0 is built unbalanced over two
+  channels (81 ps between launch and capture on run 24's worst hold
+  path).
+* A metal-only ECO lifts the trunk rule for its route, so the nets that
+  it routes may run at the default spacing beside a trunk. The trial's
+  slack equalled the release's, but a larger change may move clock
+  arrivals; its signoff run's slack check judges that.
+* The trial metal-only change is not released, and only the six checks
+  above were run on it.
+* The drc check ran its deck on 126 of the die's 630 windows, which it
+  drew itself, and does not judge 16 rules that stock blocks break too.
+* The notes of release 1.1 gave the port register skew of clk in func
+  (30.8 ps); the worst is 40.9 ps, in capture and shift at SS.
+* During run 25's project checks, the clone's working tree stood for
+  about a minute at commit 330ebb2 (the kept views), then back at
+  e0ad756. The files that differ are the metal-only ECO's scripts
+  (kept_wires.tcl among them), its picture and GDS lines in the
+  Makefile, documents, records and the manifest, which no project check
+  reads.
+
+Releases 1.0 and 1.1 stay buildable from their tags: ``git checkout
+v1.0`` or ``git checkout v1.1`` in a clone beside the locked limits,
+then ``make signoff``.
+
 2. Release 1.1
 ==============
 

@@ -47,6 +47,7 @@ own record, named in the last column.
    22   ECO, release run       +5.0 ps   0          +1.6 ps  0        0     16,106 um2 22_release.rst
    23   metal ECO, trial       +5.0 ps   0          +1.6 ps  n/a      0     n/a        23_metal_eco.rst
    24   ECO route, trial       +3.0 ps   0          -15.8 ps n/a      0     n/a        24_eco_rule_lifted.rst
+   25   ECO, release run       +5.0 ps   0          +1.6 ps  0        0     16,106 um2 25_release.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== =======================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -129,3 +130,6 @@ gives the last one's figures from its signoff run (setup at SS and hold
 at FF, as for run 19). Run 24 is one incremental route of the ECO stage
 on a copy of run 22's edited database with the trunk rule lifted; its
 row gives the stage's own figures after that route, before any Vt step.
+Run 25 is ``make signoff`` in a fresh clone of e0ad756, in one go, and
+its row gives the signoff figures on the ECO stage's database, as for
+run 19; they equal run 22's.

@@ -13,27 +13,29 @@ Configuration and readback travel in band. The block is one flat level,
 ![Routed layout of run 22](runs/routed_r22.png)
 
 The picture shows run 22's ECO database, released as 1.1 (M2 to M7 of
-its GDS): the macro band along the north edge (root and register files,
-node group, payload banks, templates from west to east), the logic in
-the south band under the bus pins, and the M6 and M7 straps of the
-power grid across the die. The 83 spare modules of the base are drawn
-over the cells and macros of the same database in runs/spares_r22.png
-(`make spare-picture`).
+its GDS). Run 25, released as 1.2, wrote a GDS with the same SHA-256,
+so the picture is that of release 1.2 too. It shows the macro band
+along the north edge (root and register files, node group, payload
+banks, templates from west to east), the logic in the south band under
+the bus pins, and the M6 and M7 straps of the power grid across the
+die. The 83 spare modules of the base are drawn over the cells and
+macros of the same database in runs/spares_r22.png (`make
+spare-picture`), and what the trial metal-only change altered around
+one of them in runs/metal_eco_trial.png (`make eco-picture`).
 
 ## Targets and results
 
-Release 1.1 is run 22 (runs/22_release.rst): `make signoff` in a fresh
-clone of commit 8bcc375, in one go, with the spare cells in and the ECO
-stage routing incrementally. `signoff run --release` on its ECO
-database, in a checkout of commit 4218bcf with run 22's views, record
-and pending list, ended in **SIGNOFF PASS** (30 checks passed, four
-with nothing to judge; runs/22_release_signoff.txt). The block is
-signed off. The figures below are that run's (doc/release_notes.rst,
-section 1). Bench, coverage and mutant figures come from the same run
-on the frozen RTL (commit 279b9d7). Release 1.0 (run 19) stays
-buildable from its tag: `git checkout v1.0`, then `make signoff`.
+Release 1.2 is run 25 (runs/25_release.rst): `make signoff` in a fresh
+clone of commit e0ad756, beside the locked limits, in one go, with HOME
+unset. Its own signoff run ended in **SIGNOFF PASS** (30 checks passed,
+four with nothing to judge), and every project check passed on the same
+database. `signoff run --release` on its ECO database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in **SIGNOFF PASS** (runs/25_release_check.txt). The block is signed off. The figures below are
+that run's (Rennes-MRE release notes, section 1). Bench, coverage and
+mutant figures come from the same run on the frozen RTL (commit
+279b9d7). Releases 1.0 and 1.1 stay buildable from their tags: `git
+checkout v1.0` or `git checkout v1.1`, then `make signoff`.
 
-| Target | Limit | Result (run 22) | Source |
+| Target | Limit | Result (run 25) | Source |
 |---|---|---|---|
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
@@ -43,7 +45,7 @@ buildable from its tag: `git checkout v1.0`, then `make signoff`.
 | Hold, all modes and corners | not negative | +1.6 ps at FF, +8.2 ps at TT, +11.0 ps at SS | signoff slack |
 | Slew, capacitance | Liberty and SDC limits | pass, worst slew 299 ps against 320 ps | signoff electrical |
 | Clock slew at TT | at most 60 ps | 43.2 ps | signoff clocks |
-| Port register skew | at most 50 ps | 30.8 ps at SS | signoff clocks |
+| Port register skew | at most 50 ps | 40.9 ps (capture at SS); 30.8 ps in func | signoff clocks |
 | SLVT share | at most 35% of cells | 5.8% | final checks |
 | Detailed route | no marker | none; the ECO stage routed 6,046 nets incrementally | signoff routing |
 | Equivalence, RTL, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 123.9 mW | signoff |
@@ -64,8 +66,8 @@ Closed:
 
 * Specification, interface specification, integration notes, release
   notes and the review table (doc/), with the review of the release 1.1
-  plan (rows R21 to R25) and the causes of the incremental route's
-  stops (doc/design_review.rst, sections 6 and 7).
+  plan (rows R21 to R25) and the causes of the incremental routes'
+  stops (Rennes-MRE design review, sections 6 to 8).
 * RTL of every unit, frozen; reference model and self-checking
   testbench, passing on the RTL and on the synthesized and final
   netlists.
@@ -75,37 +77,44 @@ Closed:
   placement (specification, section 8.5), and an ECO stage that writes
   its edited database, routes only the touched nets in a session of its
   own (a full route in a fresh session as the fallback) and ends with
-  Vt swaps read for each corner. The GDS is written with zero dates, so
-  a rebuild repeats its checksum.
-* Release 1.1: sign-off of run 22 in all four modes at SS, TT and FF,
-  the record (runs/signoff.csv) renewed from it, its views with their
-  checksums, and the project's own checks on its database (final
-  checks, IR report counted both ways, scan flush, reset, TAP and BIST,
-  view checks, spare check).
+  Vt swaps read for each corner. The GDS is written with zero dates:
+  run 25 repeated run 22's GDS checksum.
+* Metal-only ECOs on the spares (`make metal-eco`, integration notes,
+  section 11). The trial change on release 1.1 (run 23: an inverter
+  pair of spares on one load) added, moved or resized no cell, routed
+  58 nets in 19.3 min, and passed frozen, routing, drc, lvs, equiv and
+  slack with signoff/mre_trial.toml (setup +5.00 ps, hold +1.58 ps,
+  nets_rerouted 32).
+* Release 1.2: `make signoff` of run 25 in one go, with its signoff
+  run and every project check passing on the same database (final
+  checks, IR report counted both ways, scan flush, reset, TAP and BIST
+  with their cases, the SLVT case, view checks, spare check), and the
+  record (runs/signoff.csv) renewed from it.
 
 Open:
 
-* The trial metal-only change on run 22's database (`make metal-eco`,
-  eco/trial_buffer.tcl, signoff/mre_trial.toml) added no base cell but
-  stopped on DRT-1231 in its incremental route, so its frozen, routing,
-  drc, lvs, equiv and slack checks were not run. Its route lacks the
-  split-end fix of the ECO stage.
-* Run 22's project checks failed on the SLVT case, whose script stopped
-  on a marked spare gate; the fixed script passed on the same database,
-  but `make signoff` was not run again in one go.
-* The incremental route loses fast-corner hold on rerouted clock nets
-  (run 22: -9.8 ps before the Vt step); margins stay thin (setup
-  +5.0 ps, hold +1.6 ps).
+* Margins stay thin: setup +5.0 ps, hold +1.6 ps at FF. The ECO stage's
+  incremental route costs fast-corner hold on rerouted clock nets
+  (run 25: -9.8 ps before the Vt step, +1.6 ps after it). Keeping the
+  trunks' wires with their rule lifted made it worse (run 24: -15.8 ps),
+  so the cause is not fixed.
 * Clock arrival spread: the gated branch of ingress slot 0 is built
-  unbalanced over two channels; cloning its gate is not done.
+  unbalanced over two channels (81 ps between launch and capture on run
+  24's worst hold path); cloning its gate is not done.
+* A metal-only ECO lifts the trunk rule for its route, so the nets that
+  it routes may run at the default spacing beside a trunk; the trial's
+  slack check passed, but a larger change may move clock arrivals.
+* The trial metal-only change is not released, and only six signoff
+  checks were run on it.
 * Mutant survivors that no port check can reach are listed with their
-  reasons in doc/verification.rst.
+  reasons in the verification plan.
 
-`make signoff` took 3 h 34 min for run 22 on this machine (15 cores):
-1 h 46 min to the routed, reported database (global route 41 min,
-detailed route 43 min on 14 threads), 50 min for the ECO stage with its
-incremental route (30 min), then the views, the signoff run on 8 jobs
-and the project's checks.
+`make signoff` took 4 h 40 min for run 25 on this machine (15 cores):
+1 h 53 min to the routed, reported database (global route 42 min,
+detailed route 44 min on 14 threads), 1 h 7 min for the ECO stage with
+its incremental route (41 min, slowed by a trial run beside it; run 22
+routed the same nets in 30 min), then the views, the signoff run on 8
+jobs (about 36 min) and the project's steps (44 min).
 
 ## Tools
 
@@ -126,7 +135,8 @@ It runs the model's own tests, the testbench with mutants through
 floorplan checks, `signoff run --early` on the placed database and the
 check cases, and ends with a line counting passed and failed steps.
 `.ci/run` with an empty HOME, in a fresh clone of commit 8fc864f, passed
-all five steps in 20 minutes on this machine. `.ci/run` installs pytest if needed and calls it.
+all five steps in 20 minutes on this machine, and in a fresh clone of
+commit 330ebb2 (release 1.2) in 31 minutes, beside other runs. `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
 
@@ -161,5 +171,5 @@ Other targets:
 | signoff/ | Locked limits, sign-off configuration and open items |
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
-| views/ | Kept hand-off views and their manifest, from run 22 |
+| views/ | Kept hand-off views and their manifest, from run 25 |
 | eco/ | Edit files of metal-only changes |
