@@ -21,9 +21,9 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD   = openroad -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-flow ci-early ci-cases \
+.PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-change ci-flow ci-early ci-cases \
         check-names check-layout pins bumps \
-        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-run final-checks ir-report clean
+        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-base signoff-judged signoff-run final-checks ir-report clean
 
 all: final
 
@@ -178,10 +178,76 @@ eco-picture:
 	  -rd after=$(RESULTS)/6_final.gds -rd window=$(WINDOW) -rd image=$(CURDIR)/runs/metal_eco_$(VARIANT).png
 
 # =============================================================================
+# Functional change on the spares of the released base
+# =============================================================================
+
+# A change after release leaves rtl/, model/, tb/, tests/cases/ and the flow
+# scripts as released, so that make still builds the released base. Its
+# patches in eco/CHANGE/ are applied to a copy under build/eco/CHANGE, where
+# the bench's cases are made again from the patched model. The patched RTL
+# is synthesized only as sign-off's equivalence reference; the layout is
+# the base's final database with eco/CHANGE/edits.tcl applied on its spares.
+CHANGE        ?= root_mismatch
+CHANGE_COPY    = build/eco/$(CHANGE)
+CHANGE_SYNTH   = $(CHANGE)_synth
+CHANGE_RTL     = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   eco/$(CHANGE)/design.json)
+CHANGE_EDITED  = $(CURDIR)/$(CHANGE_COPY)/edited.odb
+
+.PHONY: change-copy change-synth change-base-check change-edit-check change-metal change-bench change-bench-released
+
+change-copy:
+	rm -rf $(CHANGE_COPY)
+	mkdir -p $(CHANGE_COPY)/tests/cases
+	cp -r rtl model tb $(CHANGE_COPY)
+	for patch in eco/$(CHANGE)/*.patch; do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(CHANGE_COPY) < $$patch || exit 1; \
+	done
+	cd $(CHANGE_COPY) && $(PYTHON) model/make_cases.py > make_cases.log
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(CHANGE_COPY)/model
+
+# The change's design and bench checks on the patched copy
+change-bench: change-copy
+	signoff run signoff/mre_$(CHANGE).toml --only lock,design,bench -j 8 --out build/signoff/change-bench
+
+# The patched bench on the released RTL, which passes when the bench fails
+# there: the change's tests see the released behaviour
+change-bench-released: change-copy
+	cp rtl/*.sv $(CHANGE_COPY)/rtl/
+	signoff run signoff/mre_$(CHANGE).toml --only bench -j 8 --out build/signoff/change-released \
+	  > build/signoff/change-released.txt 2>&1 || true
+	@if grep -q '^SIGNOFF PARTIAL' build/signoff/change-released.txt && \
+	    ! grep -q 'FAIL' build/signoff/change-released.txt; then \
+	  echo "FAIL change-bench-released: the patched bench passed on the released RTL"; exit 1; \
+	fi
+	@grep -m 5 'FAIL' build/signoff/change-released.txt
+	@echo "change-bench-released: the patched bench fails on the released RTL, as it must"
+
+# The flow's own synthesis of the patched RTL, as variant CHANGE_synth
+change-synth: change-copy
+	$(MAKE) --no-print-directory synth VARIANT=$(CHANGE_SYNTH) VERILOG_FILES='$(addprefix $(CURDIR)/,$(CHANGE_RTL))'
+
+# The base that the change starts from must be the released one: its final
+# netlist and GDS (dates zeroed) against the checksums of the release's
+# manifest, kept in eco/CHANGE/base.sha256
+change-base-check:
+	cd $(WORK)/results/asap7/mre/eco && sha256sum --strict -c $(CURDIR)/eco/$(CHANGE)/base.sha256
+
+# The edit file on a copy of the base, with no route, and the spare check
+# on the result, ahead of the metal-only ECO
+change-edit-check:
+	BASE_ODB=$(WORK)/results/asap7/mre/eco/6_final.odb EDITS=$(CURDIR)/eco/$(CHANGE)/edits.tcl \
+	  EDITED_ODB=$(CHANGE_EDITED) openroad -no_splash -exit -threads 2 eco/apply_edits.tcl
+	$(MAKE) --no-print-directory check-spares ODB=$(CHANGE_EDITED) SPARE_WORK=$(CURDIR)/$(CHANGE_COPY)/spares_edited
+
+change-metal: change-base-check change-edit-check
+	$(MAKE) --no-print-directory metal-eco METAL_ECO_FROM=eco VARIANT=$(CHANGE) METAL_ECO_EDITS=eco/$(CHANGE)/edits.tcl
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
-CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-cases
+CI_STEPS = ci-model ci-signoff ci-change ci-flow ci-early ci-cases
 CI_ODB   = $(RESULTS)/3_3_place_gp.odb
 
 # Every step runs, and the closing line counts them
@@ -197,6 +263,12 @@ ci:
 
 ci-model:
 	$(PYTHON) -m pytest -q model
+
+# The change's model tests, lock, design and bench on its patched copy, and
+# its bench against the released RTL, where it must fail
+ci-change:
+	$(MAKE) --no-print-directory change-bench
+	$(MAKE) --no-print-directory change-bench-released
 
 ci-signoff:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
@@ -338,7 +410,7 @@ views-keep:
 
 # The port timing of the routed block is read with sign-off's parasitics,
 # as sign-off times it
-PORT_SPEF ?= $(CURDIR)/build/signoff/mre/parasitics/SS.spef
+PORT_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 PORT_WORK  = $(CURDIR)/build/checks/ports
 
 .PHONY: check-views check-lef check-liberty views-cases
@@ -383,19 +455,38 @@ views-cases: $(PORT_WORK)/block.tsv
 # Sign-off
 # =============================================================================
 
-# The signoff command's run, then the project's own scripts on the same
-# routed database. Every step runs, and the closing line counts them.
-SIGNOFF_STEPS = signoff-run final-checks ir-report project-checks check-views spare-check
-
-# Sign-off judges the ECO stage's result
-JUDGED ?= eco
+# Release 1.3 is the change CHANGE on the base of release 1.2. make signoff
+# builds the base, checks its netlist and GDS against release 1.2, makes the
+# change in a copy and on the base's spares, and judges the changed
+# database: the signoff command's run with the change's configuration,
+# then the project's own scripts on the same database. make signoff-base
+# judges the base alone with signoff/mre.toml, as release 1.2 did. Every
+# step runs, and the closing line counts them.
+SIGNOFF_STEPS  = signoff-run final-checks ir-report project-checks check-views spare-check
+SIGNOFF_CONFIG ?= mre
+SIGNOFF_OUT     = $(CURDIR)/build/signoff/$(SIGNOFF_CONFIG)
+BASE_ODB        = $(WORK)/results/asap7/mre/eco/6_final.odb
 
 signoff:
+	$(MAKE) $(BASE_ODB) VARIANT=eco
+	$(MAKE) change-base-check
+	$(MAKE) change-synth
+	$(MAKE) change-metal
+	$(MAKE) signoff-judged JUDGED=$(CHANGE) SIGNOFF_CONFIG=mre_$(CHANGE)
+
+signoff-base:
+	$(MAKE) signoff-judged JUDGED=eco SIGNOFF_CONFIG=mre
+
+# Sign-off judges the ECO stage's result, or a change's
+JUDGED ?= eco
+
+signoff-judged:
 	$(MAKE) views VARIANT=$(JUDGED)
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step VARIANT=$(JUDGED); then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step VARIANT=$(JUDGED) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG); then \
+	    passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -403,14 +494,16 @@ signoff:
 
 SIGNOFF_JOBS ?= 8
 
+# Only signoff/mre.toml takes the variant; a change's configuration names
+# its own database
 signoff-run:
-	signoff run signoff/mre.toml -j $(SIGNOFF_JOBS) -D variant=$(VARIANT)
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(if $(filter mre,$(SIGNOFF_CONFIG)),-D variant=$(VARIANT))
 
 # Static IR drop at 1.25 times the power that the signoff run's power check
 # found in the workload window, with the macros counted at their specified
 # figures and at Liberty plus specified power. The report and its picture
 # go to IR_OUT.
-POWER_TABLE ?= $(CURDIR)/build/signoff/mre/power/instances.tsv
+POWER_TABLE ?= $(SIGNOFF_OUT)/power/instances.tsv
 IR_OUT      ?= $(CURDIR)/build/ir/$(VARIANT)
 
 # The report and its picture join the hand-off views, and the manifest is

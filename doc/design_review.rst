@@ -16,7 +16,8 @@ cases. Each round worked concrete cases through the plan, recomputed
 its budgets and kept only faults that it could show with a failing
 case. Rows R1 to R14 come from the first round and rows R15 to R20
 from the second. Every finding held. Rows R21 to R25 come from the
-review of the release 1.1 plan (section 6). The plan, with its fixes, became
+review of the release 1.1 plan (section 6), and rows R26 to R30 from
+the review of the release 1.3 plan (section 9). The plan, with its fixes, became
 the Rennes-MRE block specification, and the fixes seen at the ports
 are stated in the Rennes-MRE interface specification.
 
@@ -566,3 +567,77 @@ runs are recorded under runs/.
        fast-corner hold after the route fell from -9.80 to -15.76 ps,
        slow setup from +5.00 to +2.96 ps (run 24).
      - Not taken: the ECO stage removes the trunk wires as before.
+
+9. Review of the release 1.3 plan
+=================================
+
+The plan of release 1.3 (root_mismatch counts only walks that ended
+cleanly, made in metal only on the spares of release 1.2) was read
+against the released RTL, model, testbench cases, scan stitching,
+spare check, metal-only flow and the sign-off checks, looking for
+failing cases. Each finding below changed the plan.
+
+.. list-table:: Review findings of the release 1.3 plan
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - The plan put the assertion on the timing between an
+       uncorrectable read and the walk's end in the testbench. Both
+       signals lie inside the walker, and sign-off's design check
+       refuses a testbench that reaches inside the design. The walk,
+       tree and random runs also expect root_mismatch figures from the
+       model's old rule (15 in the walk run), so they fail on the new
+       RTL.
+     - The assertion is in the walker RTL. The model and its tests
+       change first, and the testbench's cases are made again from the
+       patched model in the patched copy.
+     - The change's design and bench checks, and gatesim on the final
+       netlist
+   * - R27
+     - The plan took the new gates' inputs from register outputs. The
+       scan stitching connects each register's QN straight to the next
+       SI, and the spare check fails a spare gate on a scan net, so the
+       changed database would fail the spare check.
+     - Every input is a net on a register's D side: the next states of
+       the ecc_uncorrectable and walk_errors event registers, which
+       also sets the per-walk bit a cycle earlier, and walk_start where
+       it loads root_legs_q. None lies on the tree-walk loop.
+     - The spare check on the edited and on the final database
+   * - R28
+     - The plan changed rtl/ and built the base from release 1.2's
+       commit. The frozen RTL and scripts must stay so that make
+       rebuilds the released database, with the change as a patch
+       applied to a copy. A clone without that commit could not build
+       the base, and ``make final`` would lay out an unreleased design.
+     - rtl/, model/, tb/, tests/cases/ and the flow scripts stay as
+       released. The change is kept as patches in eco/root_mismatch,
+       applied to a copy under build/, with its own sign-off
+       configuration (same limits, a frozen table, its own targets).
+     - The base's netlist and GDS checksums against release 1.2 in the
+       release run of 1.3
+   * - R29
+     - Bars at the base's margins (+5.0 ps setup, +1.6 ps hold) fail on
+       the unchanged base, which reads +4.998 and +1.582 ps, and a
+       metal-only session reroutes nets with split ends whatever its
+       edit (54 in the trial change).
+     - No bar at the base's figures. Slack stays non-negative as the
+       specification's limits set it, and the change's record gives
+       slack per corner beside the base's and names any rerouted net
+       on the worst paths.
+     - The change's slack check and its record
+   * - R30
+     - A module holds two cells of most kinds, and one BUFx2 and one
+       BUFx4. A fix and a hold repair that empty a kind in the nearest
+       module can leave cells beyond 30 um of a free spare of that kind
+       (worst reach already 27.5 um), so the spare check's coverage
+       fails.
+     - At most one cell of a kind is taken from a module (two of its
+       three inverters), and the spare check runs on the edited
+       database before the route.
+     - The spare check before the route and on the final database

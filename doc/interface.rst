@@ -177,11 +177,24 @@ The legs issued until then are sent. A node whose check bits show an
 uncorrectable error issues no leg, and its children are not visited.
 It is counted in ecc_uncorrectable, and the walk continues from the
 stack, or ends without an error when the stack is empty. A single-bit error is corrected and counted in ecc_corrected,
-and the walk goes on exactly as with the corrected entry. The leg count is
-read only for this drop and for root_mismatch: a walk whose issued legs
-differ from the root entry's leg count is counted there, and a walk
-that starts on an entry whose count has become zero still walks its
-tree. Every ended walk is counted in walks_ended.
+and the walk goes on exactly as with the corrected entry. Every ended
+walk is counted in walks_ended.
+
+The leg count is read only for this drop and for root_mismatch, which
+shows a root entry that disagrees with its tree. A walk is counted in
+root_mismatch when all of these hold:
+
+* it ended with no walk error (not by the leg limit or a stack
+  overflow),
+* none of its node reads had an uncorrectable error, and
+* its issued legs differ from the root entry's leg count.
+
+A walk that starts on an entry whose count has become zero still walks
+its tree, and is counted in root_mismatch if it issues a leg. Release
+1.3 brought the first two conditions in. Releases 1.0 to 1.2 count
+every walk whose issued legs differ from the leg count, so a walk cut
+short by the leg limit, a stack overflow or an uncorrectable read
+counts there as well as in walk_errors or ecc_uncorrectable.
 
 Copies of one packet, and copies of different packets, may leave in
 any order. The frames of one copy leave in order of their fragment
@@ -485,9 +498,9 @@ reset. Writes are ignored.
 
 .. table:: Counters
 
-   ===== =================== ======================================================
+   ===== =================== ================================================================
    Index Name                Event
-   ===== =================== ======================================================
+   ===== =================== ================================================================
    0     data_packets        Data packet stored
    1     config_packets      Configuration packet received
    2     config_commands     Command executed (write or read)
@@ -508,8 +521,8 @@ reset. Writes are ignored.
    17    walks_ended         Walk ended, for any reason
    18    readback_frames     Readback frame transferred
    19    readback_drops      Read response lost because the readback queue was full
-   20    root_mismatch       Walk whose issued legs differ from the root leg count
-   ===== =================== ======================================================
+   20    root_mismatch       Walk ended cleanly with legs that differ from the root leg count
+   ===== =================== ================================================================
 
 walks_ended lets software learn when nodes of a replaced tree are no
 longer read: once it has advanced by the number of packets that were

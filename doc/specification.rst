@@ -919,6 +919,64 @@ spares, as long as every kind keeps a free spare in reach. An ECO that
 uses every cell of one kind in a module can leave cells beyond 30 um of
 that kind, and the check then fails on that database.
 
+8.7 Release 1.3 change of root_mismatch
+---------------------------------------
+
+Release 1.3 changes counter 20, root_mismatch, so that it counts only
+walks that ended cleanly: with no walk error, no uncorrectable node
+read, and issued legs that differ from the root entry's leg count
+(Rennes-MRE interface specification, section 3.2). Releases 1.0 to 1.2
+also count walks cut short by the leg limit, a stack overflow or an
+uncorrectable read, which walk_errors and ecc_uncorrectable already
+show. The change is made in metal only, on the spares of release 1.2,
+whose cells, placement, fill, clock tree, pins and outline stay as
+they are.
+
+The released RTL, model, testbench, cases and flow scripts stay as
+they were, so that make still builds release 1.2's database. The
+change is kept as patches in ``eco/root_mismatch``, which make applies
+to a copy under ``build/eco/root_mismatch`` (``make change-copy``). The
+testbench's cases are made again there from the patched model. The
+patched RTL is synthesized by the flow's own synthesis (``make
+change-synth``) only as the reference of the equivalence check. The
+layout is changed by the edit file ``eco/root_mismatch/edits.tcl`` on
+the base's final database (``make change-metal``), and the change has
+its own sign-off configuration, ``signoff/mre_root_mismatch.toml``.
+
+In mre_walker the walk error enters as a gate on the input of the
+root_mismatch event register. An uncorrectable read needs one bit a
+walk, uncorrectable_seen_q, which a walk start clears and an
+uncorrectable node read sets, and which the input of the event
+register reads when the walk ends. Reading it there, and not in
+mre_config, keeps the verdicts of back-to-back walks apart, because a
+new walk can start in the cycle in which the last one ends. The bit
+has no reset. A walk start clears it before any walk can end, a core
+reset ends every walk, and BIST holds walks off, so no walk can read a
+value left from power-up, a reset or a BIST run.
+
+The bit is set from the next state of the ecc_uncorrectable event
+register, one cycle ahead of that register. An uncorrectable read
+flagged in cycle e replays the node and lets the walk end in cycle e +
+2 at the earliest, so the bit is set before its walk ends. An assertion
+in mre_walker states that no walk ends in the cycle of an
+uncorrectable read or in the cycle after it.
+
+Every input of the new gates is taken from a net that drives register
+data, never from a register output. The scan chains run from each
+register's QN straight to the next SI, so a register output is a scan
+net, on which the spare check fails a spare gate (section 8.6). No
+input comes from the tree-walk loop (section 6.4). The gates and the
+flop come from the spare modules nearest the event registers, with at
+most one cell of a kind taken from a module, so that each module keeps
+a free spare of every kind.
+
+The spare flop that holds uncorrectable_seen_q is on no scan chain.
+Scan can neither load nor observe it, so a stuck-at fault on the bit,
+on its two gates or on the gates that join it to the root_mismatch
+event is not covered by scan. The scan flush passes through the chains
+as before and does not reach the flop. The testbench covers its
+function in simulation of the RTL and of the final netlist.
+
 9. Open items
 =============
 
