@@ -193,6 +193,7 @@ CHANGE_SYNTH   = $(CHANGE)_synth
 CHANGE_RTL     = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                    eco/$(CHANGE)/design.json)
 CHANGE_EDITED  = $(CURDIR)/$(CHANGE_COPY)/edited.odb
+CHANGE_JOBS   ?= 8
 
 .PHONY: change-copy change-synth change-base-check change-edit-check change-metal change-bench change-bench-released
 
@@ -208,20 +209,23 @@ change-copy:
 
 # The change's design and bench checks on the patched copy
 change-bench: change-copy
-	signoff run signoff/mre_$(CHANGE).toml --only lock,design,bench -j 8 --out build/signoff/change-bench
+	signoff run signoff/mre_$(CHANGE).toml --only lock,design,bench -j $(CHANGE_JOBS) --out build/signoff/change-bench
 
 # The patched bench on the released RTL, which passes when the bench fails
 # there: the change's tests see the released behaviour
 change-bench-released: change-copy
 	cp rtl/*.sv $(CHANGE_COPY)/rtl/
-	signoff run signoff/mre_$(CHANGE).toml --only bench -j 8 --out build/signoff/change-released \
+	signoff run signoff/mre_$(CHANGE).toml --only bench -j $(CHANGE_JOBS) --out build/signoff/change-released \
 	  > build/signoff/change-released.txt 2>&1 || true
-	@if grep -q '^SIGNOFF PARTIAL' build/signoff/change-released.txt && \
-	    ! grep -q 'FAIL' build/signoff/change-released.txt; then \
-	  echo "FAIL change-bench-released: the patched bench passed on the released RTL"; exit 1; \
+	$(MAKE) --no-print-directory change-copy > /dev/null
+	@if grep -q '^SIGNOFF FAIL' build/signoff/change-released.txt && \
+	    grep -q 'fail run/test=.*: BENCH FAIL' build/signoff/change-released.txt; then \
+	  grep -m 3 'fail run/test=' build/signoff/change-released.txt; \
+	  echo "change-bench-released: the patched bench fails on the released RTL, as it must"; \
+	else \
+	  tail -5 build/signoff/change-released.txt; \
+	  echo "FAIL change-bench-released: no bench run failed on the released RTL"; exit 1; \
 	fi
-	@grep -m 5 'FAIL' build/signoff/change-released.txt
-	@echo "change-bench-released: the patched bench fails on the released RTL, as it must"
 
 # The flow's own synthesis of the patched RTL, as variant CHANGE_synth
 change-synth: change-copy
