@@ -632,3 +632,97 @@ The following are not checked by these scripts:
 Building the TAP bench takes about ten minutes, most of it in
 Verilator's own optimization of the netlist, against about three for
 the flush bench, whose ingress inputs are all tied low.
+
+10. Release 1.3 change
+======================
+
+The root_mismatch change of release 1.3 (Rennes-MRE block
+specification, section 8.7) is tested on a patched copy of the RTL,
+model, testbench and cases under ``build/eco/root_mismatch``, which
+``make change-copy`` writes from the patches in ``eco/root_mismatch``.
+The released files stay as they are. In the copy the model's walk
+counts root_mismatch only for a walk with no walk error and no
+uncorrectable read, its cases are made again from that model, and the
+testbench reads them from the copy. Only the walk and resets runs
+change. The other ten runs have no walk that ends early, and their
+case files come out equal to the released ones.
+
+10.1 New tests
+--------------
+
+The model tests grow from 52 to 65. The tests of the leg limit, the
+stack overflow and the double-bit error now expect no root_mismatch,
+and new tests cover each case below, a shuffled mix of them on four
+seeds, and a core reset after an uncorrectable read.
+
+The new cases of the testbench are appended to two runs, whose earlier
+phases are unchanged. A counter readback follows each walk, so each
+walk's verdict is checked on its own.
+
+.. table:: New testbench cases
+
+   ======= ===== ============================================================ =============
+   Run     Phase Walks                                                        root_mismatch
+   ======= ===== ============================================================ =============
+   walk    3     Eleven walks on an idle block: uncorrectable reads on the    +6
+                 last node, on a pushing node and on the root, each followed
+                 by a clean walk with a stale count, the leg limit and a
+                 stack overflow against stale counts, a corrected read with
+                 a stale count, and exactly 64 legs against a count of 63
+   walk    4     Eight pairs of those walks, each pair back to back (the      +8
+                 second walk starts in the cycle in which the first ends)
+   walk    5     65 one-beat packets with random egr_ready, ordered so that   +24
+                 every ordered pair of eight walk kinds follows once
+   walk    6     An uncorrectable read and the leg limit in one walk, and an  +2
+                 uncorrectable read and a stack overflow in another, each
+                 followed by a clean walk with a stale count
+   resets  5     An uncorrectable read on a walk's last node, a core reset,   +1, +1
+                 then a clean walk with a stale count; a core reset in the
+                 middle of a walk that has had an uncorrectable read, then a
+                 clean walk with a stale count
+   ======= ===== ============================================================ =============
+
+With the released rule the walk run's first phase alone expects 15 in
+root_mismatch where the new rule expects 2. The twelve runs take 1.4 s
+of simulation against 40 s.
+
+10.2 The patched testbench on the released RTL
+----------------------------------------------
+
+``make change-bench-released`` runs the patched testbench on the
+released RTL and passes only when a run fails there with BENCH FAIL.
+The walk and resets runs fail, and the other ten pass:
+
+.. code-block:: text
+
+   ERROR cycle 3803: root_mismatch is 15, expected 2 to 2       (walk)
+   ERROR cycle 26993: root_mismatch is 1, expected 0 to 0       (resets)
+
+With the model patch left out, the copy's cases keep the released rule,
+every run passes on the released RTL, and the target fails, as it
+must. ``make ci`` runs the change's lock, design and bench checks on
+the copy and this target.
+
+10.3 Limits
+-----------
+
+The per-walk bit lies inside the walker, so the testbench sees it only
+through the counter. That the back-to-back walks of phases 4 and 5
+start in the cycle in which the last walk ends, that 26 walks end two
+cycles after their uncorrectable read (the earliest that the replay
+allows), and that the second reset of the resets run falls while the
+walk is active with the bit set, was confirmed once with a probe that
+printed the walker's state in a throwaway copy. The testbench does not
+check it, so a later RTL change could move these cases off their
+edges without a failure. The assertion in the walker checks in every
+run that no walk ends in the cycle of an uncorrectable read or the
+cycle after it.
+
+A mutant that sets the bit from the ecc_uncorrectable event register
+instead of its next state gives the same counts at the ports, because
+no walk can end within two cycles of the read.
+
+The spare flop that holds the bit is on no scan chain. Scan can
+neither load nor observe it, and the scan flush does not reach it, so
+stuck-at faults on the bit and on its four gates are not covered by
+scan (Rennes-MRE integration notes, section 11).

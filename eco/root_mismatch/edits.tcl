@@ -1,5 +1,5 @@
 # =============================================================================
-# edits.tcl    root_mismatch gates on the spares of spare_m35
+# edits.tcl    root_mismatch gates on spares of spare_m27 and spare_m35
 # =============================================================================
 
 # Layout patch of the root_mismatch change, by hand from the patched RTL's
@@ -58,9 +58,14 @@ set walk_start [[[find_inst _139051_] findITerm B] getNet]
 # Spares
 # ----------------------------------------------------------------------------
 
-set seen_flop [find_inst spare_m35_dff_1]
-set inverter  [find_inst spare_m35_inv_1]
-set seen_gate [find_inst spare_m35_aoi22_1]
+# The per-walk bit takes spare_m27, beside the ecc_uncorrectable event
+# register, and the gates at the root_mismatch event register take
+# spare_m35 beside it. The bit's flop is also clocked about 7 ps later than
+# those of spare_m35, nearer the event register's arrival, which keeps hold
+# at FF on the path between the two flops.
+set seen_flop [find_inst spare_m27_dff_1]
+set inverter  [find_inst spare_m27_inv_1]
+set seen_gate [find_inst spare_m27_aoi22_1]
 set keep_gate [find_inst spare_m35_nand2_1]
 set root_gate [find_inst spare_m35_nor2_1]
 
@@ -81,7 +86,7 @@ move_pin $inverter A $uncorr_next
 move_pin $seen_gate A1 $seen_n
 move_pin $seen_gate A2 $uncorr_n
 move_pin $seen_gate B1 $walk_start
-move_pin $seen_gate B2 [find_net spare_m35_one]
+move_pin $seen_gate B2 [find_net spare_m27_one]
 [$seen_gate findITerm Y] connect $seen_next
 
 # Event register input
