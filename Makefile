@@ -378,11 +378,14 @@ RUN          ?=
 VIEW_CORNERS  = SS TT FF
 VIEW_MODES    = func shift capture mbist
 
-# The flow's own result is the variant base, and any other variant is the
-# ECO stage's result on it
+# The flow's own result is the variant base, a change's variant comes from
+# make change-metal, and any other variant is the ECO stage's result on the
+# base
 $(RESULTS)/6_final.odb:
 	if [ "$(VARIANT)" = base ]; then \
 	  $(MAKE) final; \
+	elif [ "$(VARIANT)" = "$(CHANGE)" ]; then \
+	  echo "$(VARIANT) is made by make change-metal, on the base's final database"; exit 1; \
 	else \
 	  $(MAKE) final VARIANT=base && $(MAKE) eco VARIANT=$(VARIANT) ECO_FROM=base; \
 	fi
@@ -464,9 +467,7 @@ views-cases: $(PORT_WORK)/block.tsv
 # change in a copy and on the base's spares, and judges the changed
 # database: the signoff command's run with the change's configuration,
 # then the project's own scripts on the same database. make signoff-base
-# judges the base alone with signoff/mre.toml, as release 1.2 did. Every
-# step runs, and the closing line counts them.
-SIGNOFF_STEPS  = signoff-run final-checks ir-report project-checks check-views spare-check
+# judges the base alone with signoff/mre.toml, as release 1.2 did.
 SIGNOFF_CONFIG ?= mre
 SIGNOFF_OUT     = $(CURDIR)/build/signoff/$(SIGNOFF_CONFIG)
 BASE_ODB        = $(WORK)/results/asap7/mre/eco/6_final.odb
@@ -484,13 +485,32 @@ signoff-base:
 # Sign-off judges the ECO stage's result, or a change's
 JUDGED ?= eco
 
+# The steps that read nothing from the signoff run go beside it, and the IR
+# report, which takes its power, and the view checks, which take its
+# parasitics, follow it. Every step runs, its output is printed whole, and
+# the closing line counts them.
+SIGNOFF_BESIDE = final-checks project-checks spare-check
+SIGNOFF_AFTER  = ir-report check-views
+SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
+
 signoff-judged:
 	$(MAKE) views VARIANT=$(JUDGED)
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	step_args="VARIANT=$(JUDGED) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG)"; \
+	for step in signoff-run $(SIGNOFF_BESIDE); do \
+	  ( $(MAKE) --no-print-directory $$step $$step_args > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$step.status ) & \
+	done; \
+	wait; \
+	for step in $(SIGNOFF_AFTER); do \
+	  $(MAKE) --no-print-directory $$step $$step_args > $(SIGNOFF_LOGS)/$$step.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/$$step.status; \
+	done; \
+	passed=0; failed=0; \
+	for step in signoff-run $(SIGNOFF_BESIDE) $(SIGNOFF_AFTER); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step VARIANT=$(JUDGED) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG); then \
-	    passed=$$((passed + 1)); \
+	  cat $(SIGNOFF_LOGS)/$$step.log; \
+	  if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -499,9 +519,12 @@ signoff-judged:
 SIGNOFF_JOBS ?= 8
 
 # Only signoff/mre.toml takes the variant; a change's configuration names
-# its own database
+# its own database. SIGNOFF_FLAGS adds options, such as --record for the
+# first run of a new configuration.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(if $(filter mre,$(SIGNOFF_CONFIG)),-D variant=$(VARIANT))
+	signoff run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) $(if $(filter mre,$(SIGNOFF_CONFIG)),-D variant=$(VARIANT)) $(SIGNOFF_FLAGS)
 
 # Static IR drop at 1.25 times the power that the signoff run's power check
 # found in the workload window, with the macros counted at their specified
