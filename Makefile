@@ -11,6 +11,10 @@ OBJECTS    = $(WORK)/objects/asap7/mre/$(VARIANT)
 LOGS       = $(WORK)/logs/asap7/mre/$(VARIANT)
 VIEWS     := $(CURDIR)/build/views
 
+# The signoff configuration whose run the later checks read, and its folder
+SIGNOFF_CONFIG ?= mre
+SIGNOFF_OUT     = $(CURDIR)/build/signoff/$(SIGNOFF_CONFIG)
+
 # The platform overwrites DONT_USE_CELLS, so the whole list is given here.
 # DFFHQx4 has no scan twin and must not take the flops.
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
@@ -227,9 +231,19 @@ change-bench-released: change-copy
 	  echo "FAIL change-bench-released: no bench run failed on the released RTL"; exit 1; \
 	fi
 
-# The flow's own synthesis of the patched RTL, as variant CHANGE_synth
+# The flow's own synthesis of the patched RTL, as variant CHANGE_synth, and
+# the equivalence reference: the base's synthesized netlist with the cones
+# of the registers in eco/CHANGE/registers.txt taken from that synthesis.
+# The whole new synthesis is not the reference, because it maps logic far
+# from the change into other XOR trees, which the equivalence check could
+# not decide (run 26).
+CHANGE_REFERENCE = $(CHANGE_COPY)/mre_synth.v
+
 change-synth: change-copy
 	$(MAKE) --no-print-directory synth VARIANT=$(CHANGE_SYNTH) VERILOG_FILES='$(addprefix $(CURDIR)/,$(CHANGE_RTL))'
+	$(PYTHON) eco/patch_netlist.py --base $(WORK)/results/asap7/mre/base/1_2_yosys.v \
+	  --patched $(WORK)/results/asap7/mre/$(CHANGE_SYNTH)/1_2_yosys.v \
+	  --registers eco/$(CHANGE)/registers.txt --out $(CHANGE_REFERENCE)
 
 # The base that the change starts from must be the released one: its final
 # netlist and GDS (dates zeroed) against the checksums of the release's
@@ -468,8 +482,6 @@ views-cases: $(PORT_WORK)/block.tsv
 # database: the signoff command's run with the change's configuration,
 # then the project's own scripts on the same database. make signoff-base
 # judges the base alone with signoff/mre.toml, as release 1.2 did.
-SIGNOFF_CONFIG ?= mre
-SIGNOFF_OUT     = $(CURDIR)/build/signoff/$(SIGNOFF_CONFIG)
 BASE_ODB        = $(WORK)/results/asap7/mre/eco/6_final.odb
 
 signoff:

@@ -440,6 +440,7 @@ the last column are recorded under runs/.
        placement whose spare flop clock pins a script fault had left
        unconnected showed it: 166 register clock pins without a clock
        in each of the four modes.
+     - High
      - Spare flops join the register clock net after global placement,
        before the tree, so that the tree takes them as sinks, with D
        tied low. They are DFFHQNx1, a non-scan master, because the scan
@@ -451,6 +452,7 @@ the last column are recorded under runs/.
      - The ECO stage's full route after failed incremental attempts in
        the same session stalled at 6,654 markers in run 16. A repeat
        would end ``make signoff`` with no database after about 4.5 h.
+     - High
      - The edited database is written before the first route. The
        incremental route is bounded by iterations and time, and the
        fallback full route runs in a fresh session from the edited
@@ -460,6 +462,7 @@ the last column are recorded under runs/.
      - The first ``make signoff`` of a new release compares its views
        with the committed views of the last release, so rebuilt fails,
        and record fails on figures that moved.
+     - Medium
      - The release closes as release 1.0 did. The run's views, record
        and pending list are committed, then ``signoff run --release``
        on the same database must pass.
@@ -468,6 +471,7 @@ the last column are recorded under runs/.
      - A spare check that requires every spare to be tied and unloaded
        fails on any later ECO database that uses spares, so the next
        metal-only change could not sign off.
+     - Medium
      - A spare counts as used once an input leaves its tie net or its
        output is loaded. The rules apply to free spares, and used ones
        are listed by name.
@@ -478,6 +482,7 @@ the last column are recorded under runs/.
        5_route.odb, which loses the timing ECO's cells and Vt swaps, so
        a frozen check against the released database reports them
        changed, and its Vt step changes base layers.
+     - Medium
      - The trial starts from a copy of the released 6_final.odb and its
        SDC, and runs only the edit and the incremental route.
      - The trial's frozen run (run 23)
@@ -590,54 +595,63 @@ failing cases. Each finding below changed the plan.
      - The plan put the assertion on the timing between an
        uncorrectable read and the walk's end in the testbench. Both
        signals lie inside the walker, and sign-off's design check
-       refuses a testbench that reaches inside the design. The walk,
-       tree and random runs also expect root_mismatch figures from the
-       model's old rule (15 in the walk run), so they fail on the new
-       RTL.
+       refuses a testbench that reaches inside the design. The walk
+       run also expects root_mismatch figures from the model's old rule
+       (15 at the end of its first phase, where the new rule gives 2),
+       so it fails on the new RTL. The tree and random runs have no
+       walk that ends early and keep their figures.
+     - High
      - The assertion is in the walker RTL. The model and its tests
        change first, and the testbench's cases are made again from the
        patched model in the patched copy.
      - The change's design and bench checks, and gatesim on the final
-       netlist
+       netlist, in run 26; ``make change-bench-released``
    * - R27
      - The plan took the new gates' inputs from register outputs. The
        scan stitching connects each register's QN straight to the next
        SI, and the spare check fails a spare gate on a scan net, so the
        changed database would fail the spare check.
+     - High
      - Every input is a net on a register's D side: the next states of
        the ecc_uncorrectable and walk_errors event registers, which
        also sets the per-walk bit a cycle earlier, and walk_start where
        it loads root_legs_q. None lies on the tree-walk loop.
-     - The spare check on the edited and on the final database
+     - The spare check on the edited and on the final database of
+       run 26
    * - R28
      - The plan changed rtl/ and built the base from release 1.2's
        commit. The frozen RTL and scripts must stay so that make
        rebuilds the released database, with the change as a patch
        applied to a copy. A clone without that commit could not build
        the base, and ``make final`` would lay out an unreleased design.
+     - Medium
      - rtl/, model/, tb/, tests/cases/ and the flow scripts stay as
        released. The change is kept as patches in eco/root_mismatch,
        applied to a copy under build/, with its own sign-off
        configuration (same limits, a frozen table, its own targets).
-     - The base's netlist and GDS checksums against release 1.2 in the
-       release run of 1.3
+     - The base's netlist and GDS checksums against release 1.2
+       (``make change-base-check``), in run 26 and in the release run
+       of 1.3
    * - R29
      - Bars at the base's margins (+5.0 ps setup, +1.6 ps hold) fail on
        the unchanged base, which reads +4.998 and +1.582 ps, and a
        metal-only session reroutes nets with split ends whatever its
        edit (54 in the trial change).
+     - Medium
      - No bar at the base's figures. Slack stays non-negative as the
        specification's limits set it, and the change's record gives
        slack per corner beside the base's and names any rerouted net
        on the worst paths.
-     - The change's slack check and its record
+     - The change's slack check and its record (run 26)
    * - R30
      - A module holds two cells of most kinds, and one BUFx2 and one
        BUFx4. A fix and a hold repair that empty a kind in the nearest
        module can leave cells beyond 30 um of a free spare of that kind
        (worst reach already 27.5 um), so the spare check's coverage
        fails.
+     - Medium
      - At most one cell of a kind is taken from a module (two of its
        three inverters), and the spare check runs on the edited
        database before the route.
      - The spare check before the route and on the final database
+       (run 26)

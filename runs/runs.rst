@@ -20,9 +20,9 @@ own record, named in the last column.
 
 .. table:: Layout runs
 
-   ==== ====================== ========= ========== ======== ======== ===== ========== =======================
+   ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
    Run  Stage reached          WNS       TNS        Hold     Overflow DRC   Cell area  Record
-   ==== ====================== ========= ========== ======== ======== ===== ========== =======================
+   ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
    01   synthesis              -203 ps   n/a        n/a      n/a      n/a   13,302 um2 01_synthesis.rst
    02   floorplan, stopped     -354 ps   -210.2 ns  n/a      n/a      n/a   n/a        02_floorplan_repair.rst
    03   resizing, stopped      -11143 ps -1442.5 ns n/a      n/a      n/a   n/a        03_stage_sdc.rst
@@ -48,7 +48,8 @@ own record, named in the last column.
    23   metal ECO, trial       +5.0 ps   0          +1.6 ps  n/a      0     n/a        23_metal_eco.rst
    24   ECO route, trial       +3.0 ps   0          -15.8 ps n/a      0     n/a        24_eco_rule_lifted.rst
    25   ECO, release run       +5.0 ps   0          +1.6 ps  0        0     16,106 um2 25_release.rst
-   ==== ====================== ========= ========== ======== ======== ===== ========== =======================
+   26   metal ECO, trial       +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 26_root_mismatch_trial.rst
+   ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
 to 04 were stopped during repair and give the repair's last reported
@@ -133,3 +134,8 @@ row gives the stage's own figures after that route, before any Vt step.
 Run 25 is ``make signoff`` in a fresh clone of e0ad756, in one go, and
 its row gives the signoff figures on the ECO stage's database, as for
 run 19; they equal run 22's.
+
+Run 26 is the trial of the root_mismatch change of release 1.3 on a
+base built again from a fresh clone of 4644352, whose netlist and GDS
+equal release 1.2's. Its row gives the figures of the change's second
+signoff run (setup at SS and hold at FF, as for run 19).

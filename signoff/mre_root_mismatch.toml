@@ -10,11 +10,15 @@ design   = "eco/root_mismatch/design.json"
 patience = 4
 
 # The RTL, model, bench and cases are the patched copy (make change-copy),
-# the synthesized netlist is that of the patched RTL (make change-synth),
 # and the layout is release 1.2's database with the edit file applied on
-# its spares (make change-metal)
+# its spares (make change-metal). The synthesized netlist is the base's
+# with the cones of the changed registers taken from the flow's synthesis
+# of the patched RTL (make change-synth). The whole new synthesis maps
+# logic far from the change into other XOR trees, and equiv left three
+# registers of those trees undecided against it (run 26). rtl compares the
+# layout with the patched RTL itself.
 [files]
-synth = "build/flow/results/asap7/mre/root_mismatch_synth/1_2_yosys.v"
+synth = "build/eco/root_mismatch/mre_synth.v"
 odb   = "build/flow/results/asap7/mre/root_mismatch/6_final.odb"
 gds   = "build/flow/results/asap7/mre/root_mismatch/6_final.gds"
 
@@ -49,11 +53,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The nets of the edit, the nets that the base left with split ends (54 in
-# the trial change on 1.1) and those that the router rips up beside them
+# The route takes the 13 nets whose pins the edit changes and the 54 that
+# the base leaves with a split end on a pin (kept_wires.tcl), 67 in all,
+# and may move a few beside them. Run 26 changed the wires of 41.
 [[goal]]
 figure = "nets_rerouted"
-max    = 120
+max    = 80
 
 # =============================================================================
 # Modes

@@ -32,8 +32,10 @@ four with nothing to judge), and every project check passed on the same
 database. `signoff run --release` on its ECO database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in **SIGNOFF PASS** (runs/25_release_check.txt). The block is signed off. The figures below are
 that run's (Rennes-MRE release notes, section 1). Bench, coverage and
 mutant figures come from the same run on the frozen RTL (commit
-279b9d7). Releases 1.0 and 1.1 stay buildable from their tags: `git
-checkout v1.0` or `git checkout v1.1`, then `make signoff`.
+279b9d7). Each release stays buildable from its commit, which a clone
+of main holds (tags do not travel with it): release 1.0 is commit
+10d8f68, 1.1 is 3a8874a and 1.2 is 4644352. `git checkout 4644352`,
+then `make signoff`, rebuilds release 1.2.
 
 | Target | Limit | Result (run 25) | Source |
 |---|---|---|---|
@@ -90,6 +92,20 @@ Closed:
   checks, IR report counted both ways, scan flush, reset, TAP and BIST
   with their cases, the SLVT case, view checks, spare check), and the
   record (runs/signoff.csv) renewed from it.
+* The root_mismatch change of release 1.3 (specification, section
+  8.7): root_mismatch counts only walks that ended with no walk error
+  and no uncorrectable read. It is kept as patches in eco/root_mismatch
+  that make applies to a copy under build/, with model tests and
+  testbench cases that fail on the released RTL (`make
+  change-bench-released`), an edit file on five spares of spare_m27
+  and spare_m35, and its own configuration
+  signoff/mre_root_mismatch.toml. Run 26 tried it on a base rebuilt
+  from commit 4644352, whose netlist and GDS equal release 1.2's:
+  cells_added 0, 67 nets routed in 10.7 min with no marker, and every
+  signoff check but rebuilt passed (setup +5.0 ps, hold +1.7 ps,
+  nets_rerouted 41), as did every project check. Its views are kept in
+  views/ and its figures in runs/signoff.csv. The picture of the
+  changed area is runs/metal_eco_root_mismatch.png.
 
 Open:
 
@@ -104,8 +120,18 @@ Open:
 * A metal-only ECO lifts the trunk rule for its route, so the nets that
   it routes may run at the default spacing beside a trunk; the trial's
   slack check passed, but a larger change may move clock arrivals.
-* The trial metal-only change is not released, and only six signoff
-  checks were run on it.
+* Release 1.3 is not made: `make signoff` in a fresh clone, in one go,
+  which builds the base, checks it against release 1.2 and judges the
+  change, has not been run, nor `signoff run --release` on its
+  database. The README's figures are release 1.2's until then.
+* The equivalence reference of the change is the base's synthesized
+  netlist with the two changed registers' cones from the flow's
+  synthesis of the patched RTL. Against that whole synthesis, equiv
+  left three unchanged XOR-tree registers undecided at its fixed
+  conflict limit (run 26); a yosys-abc run with 20 to 40 times the
+  limit proved them once, and that proof is not part of the flow.
+* The spare flop of the change is on no scan chain, so scan does not
+  cover the per-walk bit and its four gates.
 * Mutant survivors that no port check can reach are listed with their
   reasons in the verification plan.
 
@@ -131,7 +157,9 @@ The test command is
     make ci
 
 It runs the model's own tests, the testbench with mutants through
-`signoff`, the flow through global placement with the macro, supply and
+`signoff`, the change's model tests, lock, design and bench checks on
+its patched copy and its bench on the released RTL (which must fail),
+the flow through global placement with the macro, supply and
 floorplan checks, `signoff run --early` on the placed database and the
 check cases, and ends with a line counting passed and failed steps.
 `.ci/run` with an empty HOME, in a fresh clone of commit 8fc864f, passed
@@ -154,7 +182,10 @@ Other targets:
 | `make views-keep` | Copies the small views and the manifest into views/ for a commit |
 | `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, and their failing cases |
 | `make routed-picture` | Picture of the routed GDS |
-| `make signoff` | Builds the ECO stage's variant `eco` from the flow's routed database where it is missing, then its views, `signoff run`, the final checks, the IR report at 1.25 times the workload power, the project checks and the view checks |
+| `make signoff` | Builds the base (variant `eco`, as release 1.2) where it is missing, checks its netlist and GDS against release 1.2, makes the change `CHANGE` (root_mismatch) in a copy and on the base's spares, then its views, `signoff run` with signoff/mre_root_mismatch.toml beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power and the view checks |
+| `make signoff-base` | The same judgement of the base alone with signoff/mre.toml, as release 1.2 |
+| `make change-copy`, `change-bench`, `change-bench-released` | The change's patched copy under build/eco/CHANGE with its cases made from the patched model; its lock, design and bench checks; its bench on the released RTL, which must fail |
+| `make change-synth`, `change-base-check`, `change-edit-check`, `change-metal` | The flow's synthesis of the patched RTL and the equivalence reference; the base's checksums against the release; the edit file and the spare check without a route; the metal-only ECO of the edit file |
 | `make project-checks` | Scan flush, reset X check on RTL and netlist, TAP and BIST on the netlist, and their failing cases |
 | `python3 model/make_cases.py` | Regenerates the bench cases in tests/cases |
 
@@ -172,4 +203,4 @@ Other targets:
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
 | views/ | Kept hand-off views and their manifest, from run 25 |
-| eco/ | Edit files of metal-only changes |
+| eco/ | Functional changes after release (patches, edit file, changed registers, base checksums, design JSON) and the scripts that apply them, and the trial edit files of release 1.2 |
