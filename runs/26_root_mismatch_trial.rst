@@ -246,10 +246,24 @@ after the first signoff run):
 The scan flush traced the same 16 chains as for the base. The spare
 flop is on none of them, and no scan check reaches it.
 
-6. Open
+6. Views
+========
+
+The views were written again from the changed database in a clean
+checkout of commit ab963f9 (``make views VARIANT=root_mismatch
+RUN=26``, then ``make ir-report``) and kept in views/ with their
+manifest, which names run 26 (database SHA-256
+f95d6795953935cd0fc98f2ecadac83e4b7f8a1cc675a61f64cb267d2f4b0408). The
+abstract and the pin order equal release 1.2's. The three Liberty
+models list the two setup arcs of trst_n in the other order, and their
+port capacitances and arcs moved by less than the rebuilt check's 1%.
+The GDS (dates zeroed) has SHA-256
+ce14bf45124f9b1c19510af9f333035785b7c95e0b4ed7e7438b91c5b7177598 and
+the netlist 6e650e3bb1546f094435030b7f038436a230a36e0d55a693e3a45872a80aadba.
+With these views kept, the rebuilt check passed (11 of 11).
+
+7. Open
 =======
 
-* The views kept in views/ are release 1.2's, so rebuilt fails until
-  this run's views are kept (R23).
 * The release run of 1.3 (``make signoff`` in a fresh clone, in one go)
   has not been made.
