@@ -257,7 +257,7 @@ f95d6795953935cd0fc98f2ecadac83e4b7f8a1cc675a61f64cb267d2f4b0408). The
 abstract and the pin order equal release 1.2's. In each of the three
 Liberty models 31 entries differ from release 1.2's by more than the
 rebuilt check allows: the two setup arcs of trst_n are listed in the
-other order, and the capacitance of ports whose nets were routed again
+other order, and the capacitance of ports on or beside nets that were routed again
 moved (egr_data[361] from 0.3498 to 0.3555 fF).
 The GDS (dates zeroed) has SHA-256
 ce14bf45124f9b1c19510af9f333035785b7c95e0b4ed7e7438b91c5b7177598 and
