@@ -132,6 +132,11 @@ Open:
   limit proved them once, and that proof is not part of the flow.
 * The spare flop of the change is on no scan chain, so scan does not
   cover the per-walk bit and its four gates.
+* `make signoff` of release 1.3 does not judge the base again with
+  signoff/mre.toml, as the plan of the release asked. The base's netlist
+  and GDS are checked against release 1.2's checksums instead, and
+  release 1.2 passed that configuration on the same files (run 25);
+  `make signoff-base` runs it where wanted (about 40 min more).
 * Mutant survivors that no port check can reach are listed with their
   reasons in the verification plan.
 
