@@ -246,8 +246,9 @@ change-synth: change-copy
 	  --registers eco/$(CHANGE)/registers.txt --out $(CHANGE_REFERENCE)
 
 # The base that the change starts from must be the released one: its final
-# netlist and GDS (dates zeroed) against the checksums of the release's
-# manifest, kept in eco/CHANGE/base.sha256
+# netlist and GDS (dates zeroed) against the checksums of mre.v and mre.gds
+# in the release's manifest (views/manifest.toml of release 1.2, commit
+# 4644352), copied into eco/CHANGE/base.sha256
 change-base-check:
 	cd $(WORK)/results/asap7/mre/eco && sha256sum --strict -c $(CURDIR)/eco/$(CHANGE)/base.sha256
 
