@@ -120,6 +120,10 @@ on the 2,397 clock or 19,868 scan nets.
    metal eco: nets_rerouted   67 (13 with changed pins, 54 with a split end on a pin, ...)
    metal eco: wires_changed   41 nets with other geometry than at the start
 
+A second ``make metal-eco`` of the same edit file on the same base, in
+a variant of its own (``rm_repeat``), gave a GDS and a netlist with the
+same SHA-256 as the first, so the route repeats exactly at 14 threads.
+
 The GDS differs from the base's in the window of
 runs/metal_eco_root_mismatch.png (``make eco-picture VARIANT=root_mismatch
 WINDOW=40,66,80,98``) on M1 to M5 only.

@@ -167,9 +167,10 @@ its patched copy and its bench on the released RTL (which must fail),
 the flow through global placement with the macro, supply and
 floorplan checks, `signoff run --early` on the placed database and the
 check cases, and ends with a line counting passed and failed steps.
-`.ci/run` with an empty HOME, in a fresh clone of commit 8fc864f, passed
-all five steps in 20 minutes on this machine, and in a fresh clone of
-commit 330ebb2 (release 1.2) in 31 minutes, beside other runs. `.ci/run` installs pytest if needed and calls it.
+`.ci/run` with an empty HOME, in a fresh clone of commit 330ebb2
+(release 1.2), passed all five steps in 31 minutes on this machine, and
+in a fresh clone of commit cf84c81, with the change's step, all six in
+25 minutes, beside a metal-only route. `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
 
