@@ -30,9 +30,12 @@ clone of commit e0ad756, beside the locked limits, in one go, with HOME
 unset. Its own signoff run ended in **SIGNOFF PASS** (30 checks passed,
 four with nothing to judge), and every project check passed on the same
 database. `signoff run --release` on its ECO database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in **SIGNOFF PASS** (runs/25_release_check.txt). The block is signed off. The figures below are
-that run's (Rennes-MRE release notes, section 1). Bench, coverage and
-mutant figures come from the same run on the frozen RTL (commit
-279b9d7). Each release stays buildable from its commit, which a clone
+that run's (Rennes-MRE release notes, section 1). Bench figures come
+from the same run on the frozen RTL (commit 279b9d7). Run 25's record
+kept only the verdicts of coverage and mutants, so their figures come
+from `signoff run signoff/mre.toml --only coverage,mutants` on the
+same frozen RTL at commit bc8c9be; run 26's checks on the patched copy
+of release 1.3 gave the same. Each release stays buildable from its commit, which a clone
 of main holds (tags do not travel with it): release 1.0 is commit
 10d8f68, 1.1 is 3a8874a and 1.2 is 4644352. `git checkout 4644352`,
 then `make signoff`, rebuilds release 1.2.
@@ -55,8 +58,8 @@ then `make signoff`, rebuilds release 1.2.
 | Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.55%, VSS 2.00% at 154.9 mW (Liberty plus specified macro power); specified alone VDD 1.50%, VSS 1.48% at 101.6 mW | make ir-report |
 | Spare cells | every logic cell within 30 um of a free spare of each kind | 2,075 cells in 83 modules, worst 27.5 um | make spare-check |
 | Timing model against the routed block | within 2% of the period | 4.5 ps (0.45%); every port budget met | make check-views |
-| RTL coverage | 90% lines and branches | pass | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 in control | pass | signoff mutants |
+| RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches (frozen RTL; the patched copy of run 26 the same) | signoff coverage |
+| Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control (frozen RTL; the patched copy of run 26 the same) | signoff mutants |
 
 ## Status
 
