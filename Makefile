@@ -482,7 +482,8 @@ views-cases: $(PORT_WORK)/block.tsv
 # change in a copy and on the base's spares, and judges the changed
 # database: the signoff command's run with the change's configuration,
 # then the project's own scripts on the same database. make signoff-base
-# judges the base alone with signoff/mre.toml, as release 1.2 did.
+# judges the base alone with signoff/mre.toml, as release 1.2 did, on the
+# same build.
 BASE_ODB        = $(WORK)/results/asap7/mre/eco/6_final.odb
 
 signoff:
@@ -492,8 +493,19 @@ signoff:
 	$(MAKE) change-metal
 	$(MAKE) signoff-judged JUDGED=$(CHANGE) SIGNOFF_CONFIG=mre_$(CHANGE)
 
+# The base is judged in folders of its own, beside the change's, and its
+# views are compared with those of release 1.2, taken from the history
+# (commit 4644352), since views/ holds the change's
+BASE_RELEASE      = 4644352
+BASE_RELEASE_DIR  = build/released/$(BASE_RELEASE)
+
 signoff-base:
-	$(MAKE) signoff-judged JUDGED=eco SIGNOFF_CONFIG=mre
+	rm -rf $(BASE_RELEASE_DIR); mkdir -p $(BASE_RELEASE_DIR)
+	git archive $(BASE_RELEASE) views | tar -x -C $(BASE_RELEASE_DIR)
+	$(MAKE) signoff-judged JUDGED=eco SIGNOFF_CONFIG=mre VIEWS=$(CURDIR)/build/views_base \
+	  SIGNOFF_LOGS=$(CURDIR)/build/signoff/steps_base PORT_WORK=$(CURDIR)/build/checks/ports_base \
+	  SPARE_WORK=$(CURDIR)/build/checks/spares_base \
+	  SIGNOFF_FLAGS='-D views=$(BASE_RELEASE_DIR)/views -D built_views=build/views_base'
 
 # Sign-off judges the ECO stage's result, or a change's
 JUDGED ?= eco
@@ -503,7 +515,7 @@ JUDGED ?= eco
 # parasitics, follow it. Every step runs, its output is printed whole, and
 # the closing line counts them.
 SIGNOFF_BESIDE = final-checks project-checks spare-check
-SIGNOFF_AFTER  = ir-report check-views
+SIGNOFF_AFTER  = ir-report ir-cases check-views
 SIGNOFF_LOGS   = $(CURDIR)/build/signoff/steps
 
 signoff-judged:
@@ -575,7 +587,7 @@ DFT_ODB     ?= $(RESULTS)/6_final.odb
 DFT_WORK     = $(CURDIR)/build/dft/$(notdir $(patsubst %/,%,$(dir $(DFT_ODB))))_$(basename $(notdir $(DFT_ODB)))
 DFT_NETLIST  = $(DFT_WORK)/mre.v
 
-.PHONY: project-checks project-cases dft-netlist scan-flush reset-x reset-x-netlist bist-tap
+.PHONY: project-checks project-cases ir-cases dft-netlist scan-flush reset-x reset-x-netlist bist-tap
 
 dft-netlist:
 	@test -f $(DFT_ODB) || { echo "FAIL project checks: $(DFT_ODB) missing"; exit 1; }
@@ -599,6 +611,12 @@ project-cases: dft-netlist
 	tests/cases/reset_x_removed/run.sh build/dft/reset_x_removed
 	tests/cases/bist_fault/run.sh $(DFT_NETLIST) $(DFT_WORK)/bist_fault
 	tests/cases/slvt_over/run.sh $(RESULTS) $(DFT_WORK)/slvt_over $(ORFS) run
+
+# The IR report's cases read the signoff run's power table, so make signoff
+# runs them after that run, with the report, and not with the project
+# checks beside it. Run 27 ran them beside it, and the first case found no
+# table yet.
+ir-cases:
 	tests/cases/ir_overload/run.sh $(POWER_TABLE) $(DFT_WORK)/ir_overload $(ORFS) run
 	tests/cases/ir_bump_columns/run.sh $(POWER_TABLE) $(DFT_WORK)/ir_bump_columns "$(DIE)" $(ORFS) run
 	tests/cases/ir_macro_missing/run.sh $(POWER_TABLE) $(DFT_WORK)/ir_macro_missing $(ORFS) run

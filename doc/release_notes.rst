@@ -7,7 +7,7 @@
 Rennes-MRE release notes
 ==========================
 
-1. Release 1.2
+2. Release 1.2
 ==============
 
 Release 1.2 is the layout of run 25 (runs/25_release.rst): ``make
@@ -15,7 +15,7 @@ signoff`` in a fresh clone of commit e0ad756, beside the locked limits,
 in one go, and its ECO stage's database (variant ``eco``). The RTL is
 the one frozen at commit 279b9d7, unchanged. ``signoff run signoff/mre.toml --release`` on that database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge (runs/25_release_check.txt). No target, budget, derate or margin was eased.
 
-1.1 Changes against release 1.1
+2.1 Changes against release 1.1
 -------------------------------
 
 * The metal-only ECO (``make metal-eco``) removes the wires of the nets
@@ -44,7 +44,7 @@ differs from it in the scripts named above and in test scripts. Later
 commits change only the metal-only ECO's script, the picture target,
 documents, the kept views, the record and the pending list.
 
-1.2 Results
+2.2 Results
 -----------
 
 The figures below are run 25's, at SS, TT and FF in the four modes.
@@ -73,7 +73,7 @@ The figures below are run 25's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-1.3 Views
+2.3 Views
 ---------
 
 The views were built by ``make views`` from run 25's ECO database and
@@ -106,7 +106,7 @@ rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-1.4 Trial metal-only change
+2.4 Trial metal-only change
 ---------------------------
 
 Run 23 (runs/23_metal_eco.rst) moved one load of net11963 behind two
@@ -120,7 +120,7 @@ frozen,routing,drc,lvs,equiv,slack`` passed all six checks, with setup
 cells_added 0 and nets_rerouted 32. The spare check passed on
 it and listed the two inverters as used.
 
-1.5 Listed misses and open items
+2.5 Listed misses and open items
 --------------------------------
 
 * Margins stay thin: setup +5.0 ps at SS, hold +1.6 ps at FF. The ECO
@@ -148,11 +148,12 @@ it and listed the two inverters as used.
   Makefile, documents, records and the manifest, which no project check
   reads.
 
-Releases 1.0 and 1.1 stay buildable from their tags: ``git checkout
-v1.0`` or ``git checkout v1.1`` in a clone beside the locked limits,
-then ``make signoff``.
+Releases 1.0 and 1.1 stay buildable from their commits, which a clone
+of main holds: ``git checkout 10d8f68`` (1.0) or ``git checkout
+3a8874a`` (1.1) in a clone beside the locked limits, then ``make
+signoff``.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 22 (runs/22_release.rst): ``make
@@ -164,7 +165,7 @@ signoff/mre.toml --release`` on that database, in a checkout of commit
 SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults
 had nothing to judge. No target, budget, derate or margin was eased.
 
-2.1 Changes against release 1.0
+3.1 Changes against release 1.0
 -------------------------------
 
 * Spare cells in the base: 83 modules of 25 cells (2,075 cells,
@@ -192,7 +193,7 @@ kept views, the record and the pending list, drop the spare check from
 CI on the globally placed database, and fix the SLVT case's script,
 which stopped on the marked spare gates in run 22 (section 2.4).
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures below are run 22's, at SS, TT and FF in the four modes.
@@ -221,7 +222,7 @@ The figures below are run 22's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-2.3 Views
+3.3 Views
 ---------
 
 The views were built by ``make views`` from run 22's ECO database and
@@ -254,7 +255,7 @@ zero, so a rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-2.4 Listed misses and open items
+3.4 Listed misses and open items
 --------------------------------
 
 * The project checks of run 22 failed on one case: the SLVT case's
@@ -274,10 +275,10 @@ zero, so a rebuild of the same database repeats it.
   (run 22: -9.8 ps before the Vt step, +1.6 ps after it). Margins stay
   thin: setup +5.0 ps, hold +1.6 ps.
 
-Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a
-clone beside the locked limits, then ``make signoff``.
+Release 1.0 stays buildable from its commit: ``git checkout 10d8f68``
+in a clone beside the locked limits, then ``make signoff``.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 19 (runs/19_signoff.rst): ``make
@@ -294,7 +295,7 @@ that of 7e53efb; the commits after 7e53efb change only documents, the
 kept views (the IR report joined them after the release run), the
 sign-off record and the pending list.
 
-3.1 Results
+4.1 Results
 -----------
 
 The figures below are the release run's and the project's checks', at SS, TT and FF in the four
@@ -320,7 +321,7 @@ modes func, shift, capture and mbist.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-3.2 Views
+4.2 Views
 ---------
 
 The views were built by ``make views`` from run 19's ECO database and
@@ -368,15 +369,15 @@ f0e129d64c0e4bf832c0cd78d447c28ac124f50dcb8266ace00abf94e57df6f8.
 From release 1.1 on, the flow writes the GDS with those dates set to
 zero, so its checksum repeats.
 
-Release 1.0 stays buildable from its tag: ``git checkout v1.0`` in a
-clone beside the locked limits, then ``make signoff``.
+Release 1.0 stays buildable from its commit: ``git checkout 10d8f68``
+in a clone beside the locked limits, then ``make signoff``.
 
 The view checks (``make check-views``) pass on these views, and each
 damaged copy fails its check. Sign-off's rebuilt check found the kept
 abstract, models, constraints, pin order and bumps equal to those just
 built.
 
-3.3 Open items and known limits
+4.3 Open items and known limits
 -------------------------------
 
 One own item stays open in signoff/pending: the ECO stage routes the

@@ -471,7 +471,13 @@ database and defaults to the final one.
    ================ ====================== ========= ======================= ==================
 
 ``make project-checks`` runs all five and ends with a line counting
-passed and failed targets.
+passed and failed targets. The project cases break the netlist, the
+reset, a macro and the Vt mix. The IR report's three cases (ir_overload,
+ir_bump_columns, ir_macro_missing) read the power table of the signoff
+run and run as ``make ir-cases``, which ``make signoff`` starts after
+that run, beside the IR report. Up to run 27 they were project cases,
+and in run 27 the first of them ran before the signoff run beside it
+had written the table, so the project checks failed on a missing file.
 
 9.1 Scan flush
 --------------

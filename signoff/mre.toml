@@ -11,9 +11,14 @@ patience = 4
 
 # The flow variant to judge: eco is the routed database after the timing
 # ECO stage, which make signoff judges, and base the flow's own result
-# before it (signoff run ... -D variant=base)
+# before it (signoff run ... -D variant=base). views is the folder of the
+# committed views that rebuilt compares, and built_views that of the views
+# just built: make signoff-base takes the views of release 1.2 from the
+# history and builds the base's own beside the change's.
 [vars]
-variant = "eco"
+variant     = "eco"
+views       = "views"
+built_views = "build/views"
 
 [files]
 synth = "build/flow/results/asap7/mre/base/1_2_yosys.v"
@@ -210,20 +215,20 @@ reason = "the declared length is authoritative and ing_empty is not used (Rennes
 # the judged database (views/manifest.toml names their run). The layout,
 # netlist and parasitics are kept as checksums in the manifest alone.
 [[rebuilt]]
-committed = "views/mre.lef"
-built     = "build/views/mre.lef"
+committed = "$views/mre.lef"
+built     = "$built_views/mre.lef"
 
 [[rebuilt]]
-committed = "views/mre_*.lib"
-built     = "build/views/mre_*.lib"
+committed = "$views/mre_*.lib"
+built     = "$built_views/mre_*.lib"
 
 [[rebuilt]]
-committed = "views/*.sdc"
-built     = "build/views/*.sdc"
+committed = "$views/*.sdc"
+built     = "$built_views/*.sdc"
 
 [[rebuilt]]
-committed = "views/mre_*.csv"
-built     = "build/views/mre_*.csv"
+committed = "$views/mre_*.csv"
+built     = "$built_views/mre_*.csv"
 
 # =============================================================================
 # Power

@@ -196,6 +196,7 @@ Other targets:
 | `make change-copy`, `change-bench`, `change-bench-released` | The change's patched copy under build/eco/CHANGE with its cases made from the patched model; its lock, design and bench checks; its bench on the released RTL, which must fail |
 | `make change-synth`, `change-base-check`, `change-edit-check`, `change-metal` | The flow's synthesis of the patched RTL and the equivalence reference; the base's checksums against the release; the edit file and the spare check without a route; the metal-only ECO of the edit file |
 | `make project-checks` | Scan flush, reset X check on RTL and netlist, TAP and BIST on the netlist, and their failing cases |
+| `make ir-cases` | The IR report's failing cases, on the power table of the signoff run (`SIGNOFF_CONFIG`) |
 | `python3 model/make_cases.py` | Regenerates the bench cases in tests/cases |
 
 ## Layout of the repository
