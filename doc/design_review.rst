@@ -605,7 +605,7 @@ failing cases. Each finding below changed the plan.
        change first, and the testbench's cases are made again from the
        patched model in the patched copy.
      - The change's design and bench checks, and gatesim on the final
-       netlist, in run 26; ``make change-bench-released``
+       netlist, in runs 26 and 27; ``make change-bench-released``
    * - R27
      - The plan took the new gates' inputs from register outputs. The
        scan stitching connects each register's QN straight to the next
@@ -617,7 +617,7 @@ failing cases. Each finding below changed the plan.
        also sets the per-walk bit a cycle earlier, and walk_start where
        it loads root_legs_q. None lies on the tree-walk loop.
      - The spare check on the edited and on the final database of
-       run 26
+       runs 26 and 27
    * - R28
      - The plan changed rtl/ and built the base from release 1.2's
        commit. The frozen RTL and scripts must stay so that make
@@ -630,8 +630,8 @@ failing cases. Each finding below changed the plan.
        applied to a copy under build/, with its own sign-off
        configuration (same limits, a frozen table, its own targets).
      - The base's netlist and GDS checksums against release 1.2
-       (``make change-base-check``), in run 26 and in the release run
-       of 1.3
+       (``make change-base-check``), in run 26 and in run 27, the
+       release run of 1.3
    * - R29
      - Bars at the base's margins (+5.0 ps setup, +1.6 ps hold) fail on
        the unchanged base, which reads +4.998 and +1.582 ps, and a
@@ -642,7 +642,7 @@ failing cases. Each finding below changed the plan.
        specification's limits set it, and the change's record gives
        slack per corner beside the base's and names any rerouted net
        on the worst paths.
-     - The change's slack check and its record (run 26)
+     - The change's slack check and its record (runs 26 and 27)
    * - R30
      - A module holds two cells of most kinds, and one BUFx2 and one
        BUFx4. A fix and a hold repair that empty a kind in the nearest
@@ -654,4 +654,4 @@ failing cases. Each finding below changed the plan.
        three inverters), and the spare check runs on the edited
        database before the route.
      - The spare check before the route and on the final database
-       (run 26)
+       (runs 26 and 27)

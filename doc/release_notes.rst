@@ -7,6 +7,218 @@
 Rennes-MRE release notes
 ==========================
 
+1. Release 1.3
+==============
+
+Release 1.3 is the layout of run 27 (runs/27_release.rst): ``make
+signoff`` in a fresh clone of commit e829cf2, beside the locked limits,
+in one go, with HOME unset. It built the base from the checkout's own
+RTL and scripts as release 1.2 did, found its netlist and GDS (dates
+zeroed) equal to release 1.2's, made the change below on the base's
+spares in metal only (variant ``root_mismatch``), and judged that
+database with signoff/mre_root_mismatch.toml and the project's checks.
+That signoff run passed 30 checks, frozen among them, and failed
+rebuilt on the order of two Liberty arcs against run 26's kept views;
+the project checks failed on one IR case that ran before its input
+existed (section 1.5). ``signoff run signoff/mre_root_mismatch.toml
+--release`` on the same database, in a checkout of commit b7e932d with
+run 27's views, record and pending list, ended in SIGNOFF PASS
+(runs/27_release_check.txt). No target, budget, derate or margin was
+eased. Release 1.3 is the commit that adds this section (tagged v1.3);
+its RTL, model, testbench, cases and flow scripts are release 1.2's,
+and the change is in eco/root_mismatch.
+
+1.1 The change and its reason
+-----------------------------
+
+Counter 20, root_mismatch, shows a root entry whose leg count
+disagrees with its tree, so that software can find a tree update that
+left a root stale. Up to release 1.2 it also counted every walk that
+the block itself cut short: walks ended by the leg limit or a stack
+overflow, which walk_errors counts, and walks that skipped a subtree
+after an uncorrectable node read, which ecc_uncorrectable counts.
+Software could not tell the two kinds apart. From release 1.3,
+root_mismatch counts a walk only if it ended with no walk error and no
+uncorrectable node read, and its issued legs differ from the root
+entry's leg count. walk_errors, ecc_uncorrectable and walks_ended are
+unchanged (Rennes-MRE interface specification, section 3.2; Rennes-MRE
+block specification, section 8.7).
+
+The frozen design is unchanged: rtl/, model/, tb/, tests/cases/ and the
+flow scripts are release 1.2's, so that make still builds its base. The
+change is kept as patches in eco/root_mismatch (walker, model, bench),
+which ``make change-copy`` applies to a copy under build/, and the
+bench's cases there are made again from the patched model. The patched
+bench fails on the released RTL (``make change-bench-released``):
+
+.. code-block:: text
+
+   walk: root_mismatch is 15, expected 2 to 2
+   resets: root_mismatch is 1, expected 0 to 0
+
+1.2 The patch
+-------------
+
+The walker gains one register without reset, uncorrectable_seen_q,
+cleared by a walk start and set from the next state of the
+ecc_uncorrectable event register; the next state of the root_mismatch
+event register is the released one gated by the next state of the
+walk_errors event register and by the bit. The layout change is the
+edit file eco/root_mismatch/edits.tcl on five spares of two modules:
+
+.. table:: Spares used by release 1.3
+
+   ================== ======== =================================================================
+   Spare              Cell     Connections
+   ================== ======== =================================================================
+   spare_m27_dff_1    DFFHQNx1 D u_walker.uncorrectable_seen_next, QN
+                               u_walker.uncorrectable_seen_n, CLK on its module's clock net
+   spare_m27_inv_1    INVx2    A _027082_ (next state of event_ecc_uncorrectable), Y
+                               u_walker.uncorrectable_set_n
+   spare_m27_aoi22_1  AOI22x1  A1 u_walker.uncorrectable_seen_n, A2
+                               u_walker.uncorrectable_set_n, B1 net11345 (walk_start), B2
+                               spare_m27_one, Y u_walker.uncorrectable_seen_next
+   spare_m35_nand2_1  NAND2x1  A _027097_ (release 1.2's next state of event_root_mismatch), B
+                               u_walker.uncorrectable_seen_n, Y u_walker.root_mismatch_keep_n
+   spare_m35_nor2_1   NOR2x1   A u_walker.root_mismatch_keep_n, B _027101_ (next state of
+                               event_walk_error), Y u_walker.root_mismatch_next, to D of
+                               event_root_mismatch
+   ================== ======== =================================================================
+
+Every tap is a net that drives register data; none is a register
+output (a scan net) or a net of the tree-walk loop. The spare check on
+the edited database before the route passed with the five spares
+listed as used and a free spare of every kind in reach of every cell.
+
+.. table:: Frozen figures of release 1.3 (signoff, run 27)
+
+   ================ ====== =====
+   Figure           Result Bound
+   ================ ====== =====
+   cells_added      0        0
+   cells_removed    0        0
+   cells_resized    0        0
+   cells_moved      0        0
+   nets_rerouted    41       80
+   ================ ====== =====
+
+placement, base_layers, clock_tree, pins and outline are kept, with no
+exception. The metal-only ECO routed 67 nets (13 whose pins changed
+and 54 with a split end on a pin that every metal-only session routes
+again) with no marker, and 41 of them came out with other geometry;
+the bound of 80 allows for those 67 and a few neighbours.
+
+1.3 Results
+-----------
+
+.. table:: Slack of release 1.3 beside release 1.2 (worst of the four modes)
+
+   ====== ============ ============ ============ ============
+   Corner Setup, 1.2   Setup, 1.3   Hold, 1.2    Hold, 1.3
+   ====== ============ ============ ============ ============
+   SS     +4.998 ps    +4.998 ps    +11.000 ps   +11.096 ps
+   TT     +120.702 ps  +121.481 ps  +8.236 ps     +8.300 ps
+   FF     +162.910 ps  +161.800 ps  +1.582 ps     +1.653 ps
+   ====== ============ ============ ============ ============
+
+No rerouted net lies on a reported worst setup or hold path.
+
+Every other figure equals release 1.2's: 109,228 cells (97,549 logic,
+5,696 hold, 3,908 clock, 2,075 spare of which 5 now used), SLVT 5.8%,
+power 123.9 mW at TT, static IR at the workload VDD 1.26% and VSS
+1.83%, hand-off IR at 1.25 times VDD 1.55% and VSS 2.00%, clock slew
+43.2 ps at TT, port register skew 40.9 ps, throughput 436.2 Gb/s and
+first-copy latency 13 cycles. Coverage of the patched RTL is 99.2% of
+lines and 98.5% of branches, and mutants 29 of 30 (20 of 20 in
+control). equiv proved every register of the final netlist against the
+patched reference, and rtl the final netlist against the patched RTL
+(19,610 of 19,633 next states proved, the other 23 on 64 random runs,
+as for the base).
+
+1.4 Views
+---------
+
+The views were built by ``make views`` from run 27's changed database
+and are listed in views/manifest.toml (run 27, commit e829cf2,
+database SHA-256
+3cf9be1855178352b316dc3bb9c94cf01735347d225d812c2c68489f5cf120ab). The
+GDS checksum is of a file whose dates are zero. The abstract, SDC,
+pin order and bumps equal release 1.2's; the Liberty models differ in
+the capacitance of ports on or beside rerouted nets and the parasitics
+throughout, and the GDS and netlist in the change.
+
+.. table:: Views of release 1.3
+
+   ================= =========== ================================================================ ====
+   File              Bytes       SHA-256                                                          Kept
+   ================= =========== ================================================================ ====
+   mre.gds           163,004,104 ce14bf45124f9b1c19510af9f333035785b7c95e0b4ed7e7438b91c5b7177598 no
+   mre.lef               185,873 8e02b58a54b3acf501830cfa117c280c7a31b3cf6ff2f52442aba6e4e316998e yes
+   mre.sdc                11,663 43874b9690274a013d388ac000c52745547eeb9c70fc3612500e03cb9b87cc17 yes
+   mre.v              14,868,747 6e650e3bb1546f094435030b7f038436a230a36e0d55a693e3a45872a80aadba no
+   mre_FF.lib            900,368 a71dbfe50515b94b097dbdfc5f887d353e7699e77f755883433f5b572da76688 yes
+   mre_FF.spef       202,722,724 62f29faa069dbaea6d17b126b96762526b050aa3666ab9829b0117f69e7bb9a9 no
+   mre_SS.lib            902,653 a4e50c417d8917b110864fb1fd5979fa34a7d18aaf567803f78181da88e05f65 yes
+   mre_SS.spef       202,722,724 62f29faa069dbaea6d17b126b96762526b050aa3666ab9829b0117f69e7bb9a9 no
+   mre_TT.lib            901,111 36a843253876458cffcf483a5d5336108d30a9ac9dd4dca333b3a8404bdde35b yes
+   mre_TT.spef       202,722,724 62f29faa069dbaea6d17b126b96762526b050aa3666ab9829b0117f69e7bb9a9 no
+   mre_bumps.csv           1,052 6e553804270ac4d3f9fe50b0e8f9e485ca66e78a3b54e4851d848e5026648c16 yes
+   mre_capture.sdc           321 a43460fba6b3de70666f25b6dfb54c6adb52a70d2fc90f5f6dde094a6045797b yes
+   mre_func.sdc              309 63862ed2169748a4c83feb29f2bf03a6177d0799f1e52287da775b52eb1536e4 yes
+   mre_ir_drop.png        23,080 3e603f9940ebffc6174a084b51bd1da25dc974f3960c6f43bf42fd87a4d0d65a yes
+   mre_ir_report.txt       3,077 3e3c867d5f339f7fab703d5f7a6d73b6bf5b64e7077dc4ccca82dd34d0ba0dbe yes
+   mre_mbist.sdc             321 864b4d185925650f71a92a4974fddf49183cf34d53b50b148f754974b54e3302 yes
+   mre_pins.csv           33,839 d6755accd9104fd470c5f41dc8febd37568aeed1076f03704c225238022c78a0 yes
+   mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
+   ================= =========== ================================================================ ====
+
+1.5 Listed misses and open items
+--------------------------------
+
+* ``make signoff`` of run 27 did not end with every step passing: its
+  signoff run failed rebuilt, on the order of trst_n's two setup arcs
+  in the Liberty models against run 26's kept views (values equal),
+  and its project checks failed on the first IR case, which ran before
+  the signoff run beside it had written the power table. The view
+  script does not sort the arcs, so a later rebuild may fail rebuilt on
+  order alone again. The IR cases now run after the signoff run (``make
+  ir-cases``) and passed on run 27's database; ``make signoff`` has not
+  run in one go with that order (run 28 was stopped in its global
+  route, runs/runs.rst).
+* The equivalence reference is the base's synthesized netlist with the
+  two changed registers' cones from the flow's synthesis of the
+  patched RTL (eco/patch_netlist.py). Against that whole synthesis,
+  equiv left three unchanged XOR-tree registers undecided at its fixed
+  conflict limit (run 26); a yosys-abc run at 20 to 40 times the limit
+  proved them once, outside the flow.
+* The spare flop of the change is on no scan chain: scan neither loads
+  nor observes uncorrectable_seen_q, so stuck-at faults on it and on
+  its four gates are not covered by scan.
+* The timing edges of the new bench cases (back-to-back walks, a walk
+  ending two cycles after an uncorrectable read, the reset in the
+  middle of a walk) were confirmed once with a probe; the bench checks
+  the counters, not the cycles at which the cases reach those edges.
+* ``make signoff`` does not judge the base with signoff/mre.toml, as
+  the plan of the release asked. ``make signoff-base`` does, in folders
+  of its own and against release 1.2's views from the history; it ran
+  after run 27 in the same clone, on the same base database, and ended
+  in SIGNOFF PASS (30 checks passed, setup +4.998 ps, hold +1.582 ps)
+  with all seven steps passing (runs/27_release.rst, section 7).
+* eco/root_mismatch/edits.tcl has one pair of blocks of the same shape
+  (two pin moves written out), kept as run 26 routed them.
+* Margins stay thin: setup +5.0 ps at SS, hold +1.7 ps at FF. The
+  ECO stage's incremental route costs fast-corner hold on rerouted
+  clock nets, which its Vt step mends; the cause is not fixed.
+* The gated clock branch of ingress slot 0 is built unbalanced over two
+  channels, and a metal-only ECO lifts the trunk rule for its route
+  (release 1.2's notes, section 2.5).
+* The drc check ran its deck on 126 of the die's 630 windows, which it
+  drew itself, and does not judge 16 rules that stock blocks break too.
+
+Release 1.2 stays buildable from its commit: ``git checkout 4644352``
+in a clone beside the locked limits, then ``make signoff`` (which, at
+that commit, builds and judges the base alone).
+
 2. Release 1.2
 ==============
 

@@ -49,6 +49,8 @@ own record, named in the last column.
    24   ECO route, trial       +3.0 ps   0          -15.8 ps n/a      0     n/a        24_eco_rule_lifted.rst
    25   ECO, release run       +5.0 ps   0          +1.6 ps  0        0     16,106 um2 25_release.rst
    26   metal ECO, trial       +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 26_root_mismatch_trial.rst
+   27   metal ECO, release run +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 27_release.rst
+   28   global route, stopped  n/a       n/a        n/a      n/a      n/a   n/a        27_release.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -139,3 +141,11 @@ Run 26 is the trial of the root_mismatch change of release 1.3 on a
 base built again from a fresh clone of 4644352, whose netlist and GDS
 equal release 1.2's. Its row gives the figures of the change's second
 signoff run (setup at SS and hold at FF, as for run 19).
+
+Run 27 is ``make signoff`` in a fresh clone of e829cf2, in one go: the
+base built again (netlist and GDS equal to release 1.2's) and the
+root_mismatch change on its spares. Its row gives the figures of the
+change's signoff run (setup at SS and hold at FF, as for run 19), which
+equal run 26's. Run 28 is ``make signoff`` in a fresh clone of f86b622,
+stopped in its global route so that its detailed route would not share
+memory with run 27's release check; its record is section 8 of run 27's.

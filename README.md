@@ -13,53 +13,72 @@ Configuration and readback travel in band. The block is one flat level,
 ![Routed layout of run 22](runs/routed_r22.png)
 
 The picture shows run 22's ECO database, released as 1.1 (M2 to M7 of
-its GDS). Run 25, released as 1.2, wrote a GDS with the same SHA-256,
-so the picture is that of release 1.2 too. It shows the macro band
-along the north edge (root and register files, node group, payload
-banks, templates from west to east), the logic in the south band under
-the bus pins, and the M6 and M7 straps of the power grid across the
-die. The 83 spare modules of the base are drawn over the cells and
-macros of the same database in runs/spares_r22.png (`make
-spare-picture`), and what the trial metal-only change altered around
-one of them in runs/metal_eco_trial.png (`make eco-picture`).
+its GDS). Runs 25 and 27 built the same base again with the same GDS
+SHA-256, so it is the base of releases 1.2 and 1.3 too. It shows the
+macro band along the north edge (root and register files, node group,
+payload banks, templates from west to east), the logic in the south
+band under the bus pins, and the M6 and M7 straps of the power grid
+across the die. The 83 spare modules of the base are drawn over the
+cells and macros of the same database in runs/spares_r22.png (`make
+spare-picture`).
+
+![Area of the release 1.3 change](runs/metal_eco_root_mismatch.png)
+
+The second picture is the window of the GDS that release 1.3's
+metal-only change altered (`make eco-picture VARIANT=root_mismatch
+WINDOW=40,66,80,98`, drawn from run 26's GDS, which has run 27's
+SHA-256): the five spares of spare_m27 and spare_m35 that carry the
+change and the wires routed to them, on M1 to M5.
 
 ## Targets and results
 
-Release 1.2 is run 25 (runs/25_release.rst): `make signoff` in a fresh
-clone of commit e0ad756, beside the locked limits, in one go, with HOME
-unset. Its own signoff run ended in **SIGNOFF PASS** (30 checks passed,
-four with nothing to judge), and every project check passed on the same
-database. `signoff run --release` on its ECO database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in **SIGNOFF PASS** (runs/25_release_check.txt). The block is signed off. The figures below are
-that run's (Rennes-MRE release notes, section 1). Bench figures come
-from the same run on the frozen RTL (commit 279b9d7). Run 25's record
-kept only the verdicts of coverage and mutants, so their figures come
-from `signoff run signoff/mre.toml --only coverage,mutants` on the
-same frozen RTL at commit bc8c9be; run 26's checks on the patched copy
-of release 1.3 gave the same. Each release stays buildable from its commit, which a clone
-of main holds (tags do not travel with it): release 1.0 is commit
-10d8f68, 1.1 is 3a8874a and 1.2 is 4644352. `git checkout 4644352`,
-then `make signoff`, rebuilds release 1.2.
+Release 1.3 is run 27 (runs/27_release.rst): `make signoff` in a fresh
+clone of commit e829cf2, beside the locked limits, in one go, with HOME
+unset. It built release 1.2's base again (netlist and GDS checksums
+equal to 1.2's), made the root_mismatch change on five of its spares
+in metal only, and judged the changed database with
+signoff/mre_root_mismatch.toml. That signoff run passed 30 checks,
+with frozen passing, and failed rebuilt on the order of two Liberty
+arcs against the previous run's kept views; its project checks failed
+on one IR case that ran before its input existed (listed below). With
+run 27's views kept, `signoff run signoff/mre_root_mismatch.toml
+--release` on the same database, in a checkout of commit b7e932d,
+ended in **SIGNOFF PASS** (runs/27_release_check.txt), and the IR
+cases passed there in their new place after the signoff run.
+`make signoff-base` then judged run 27's base in the same clone with
+signoff/mre.toml, against release 1.2's views: **SIGNOFF PASS**, with
+all its project steps passing.
 
-| Target | Limit | Result (run 25) | Source |
+The block is signed off as release 1.3. The figures below are run 27's
+(Rennes-MRE release notes, section 1), on the patched RTL and its
+bench. Each release stays buildable from its commit, which a clone of
+main holds (tags do not travel with it): release 1.0 is commit 10d8f68,
+1.1 is 3a8874a, 1.2 is 4644352, and 1.3 is the commit that adds its
+release notes, the first after b7e932d. `git checkout 4644352`, then
+`make signoff`, rebuilds release 1.2; `make signoff` at release 1.3's
+commit rebuilds 1.2's base and makes the change on it.
+
+| Target | Limit | Result (run 27) | Source |
 |---|---|---|---|
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
-| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,912 synthesized; 109,228 routed (97,549 logic, 5,696 hold, 3,908 clock, 2,075 spare) | signoff size; final checks |
+| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,969 in the patched reference (90,189 buffers and ties aside); 109,228 routed (97,549 logic, 5,696 hold, 3,908 clock, 2,075 spare of which 5 used) | signoff size; final checks |
 | Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.6% with the macros | signoff goals; final checks |
-| Setup, all modes and corners | not negative | +5.0 ps (func, capture and mbist at SS) | signoff slack |
-| Hold, all modes and corners | not negative | +1.6 ps at FF, +8.2 ps at TT, +11.0 ps at SS | signoff slack |
-| Slew, capacitance | Liberty and SDC limits | pass, worst slew 299 ps against 320 ps | signoff electrical |
+| Frozen base (release 1.3) | no cell added, removed, resized or moved; placement, base layers, clock tree, pins, outline kept | all 0, all kept; 41 nets rerouted (goal at most 80) | signoff frozen, goals |
+| Setup, all modes and corners | not negative | +5.0 ps at SS (1.2: +5.0), +121.5 ps at TT, +161.8 ps at FF | signoff slack |
+| Hold, all modes and corners | not negative | +1.7 ps at FF (1.2: +1.6), +8.3 ps at TT, +11.1 ps at SS | signoff slack |
+| Slew, capacitance | Liberty and SDC limits | pass; worst slew 303 ps at FF on a clock leaf buffer's input, against 320 ps | signoff electrical |
 | Clock slew at TT | at most 60 ps | 43.2 ps | signoff clocks |
 | Port register skew | at most 50 ps | 40.9 ps (capture at SS); 30.8 ps in func | signoff clocks |
 | SLVT share | at most 35% of cells | 5.8% | final checks |
-| Detailed route | no marker | none; the ECO stage routed 6,046 nets incrementally | signoff routing |
+| Detailed route | no marker | none; the metal-only change routed 67 nets with no marker | signoff routing |
 | Equivalence, RTL, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 123.9 mW | signoff |
 | Static IR at the workload | at most 2.4% | VDD 1.26%, VSS 1.83% | signoff ir |
 | Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.55%, VSS 2.00% at 154.9 mW (Liberty plus specified macro power); specified alone VDD 1.50%, VSS 1.48% at 101.6 mW | make ir-report |
-| Spare cells | every logic cell within 30 um of a free spare of each kind | 2,075 cells in 83 modules, worst 27.5 um | make spare-check |
+| Spare cells | every logic cell within 30 um of a free spare of each kind | 2,070 free in 83 modules after the change, worst 27.5 um | make spare-check |
 | Timing model against the routed block | within 2% of the period | 4.5 ps (0.45%); every port budget met | make check-views |
-| RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches (frozen RTL; the patched copy of run 26 the same) | signoff coverage |
-| Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control (frozen RTL; the patched copy of run 26 the same) | signoff mutants |
+| RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches (patched RTL) | signoff coverage |
+| Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control (patched RTL) | signoff mutants |
 
 ## Status
 
@@ -95,38 +114,45 @@ Closed:
   checks, IR report counted both ways, scan flush, reset, TAP and BIST
   with their cases, the SLVT case, view checks, spare check), and the
   record (runs/signoff.csv) renewed from it.
-* The root_mismatch change of release 1.3 (specification, section
-  8.7): root_mismatch counts only walks that ended with no walk error
-  and no uncorrectable read. It is kept as patches in eco/root_mismatch
-  that make applies to a copy under build/, with model tests and
-  testbench cases that fail on the released RTL (`make
-  change-bench-released`), an edit file on five spares of spare_m27
-  and spare_m35, and its own configuration
-  signoff/mre_root_mismatch.toml. Run 26 tried it on a base rebuilt
-  from commit 4644352, whose netlist and GDS equal release 1.2's:
-  cells_added 0, 67 nets routed in 10.7 min with no marker, and every
-  signoff check but rebuilt passed (setup +5.0 ps, hold +1.7 ps,
-  nets_rerouted 41), as did every project check. Its views are kept in
-  views/ and its figures in runs/signoff.csv. The picture of the
-  changed area is runs/metal_eco_root_mismatch.png.
+* Release 1.3, the root_mismatch change (specification, section 8.7):
+  root_mismatch counts only walks that ended with no walk error and no
+  uncorrectable read. It is kept as patches in eco/root_mismatch that
+  make applies to a copy under build/, with model tests and testbench
+  cases that fail on the released RTL (`make change-bench-released`),
+  an edit file on five spares of spare_m27 and spare_m35, and its own
+  configuration signoff/mre_root_mismatch.toml. Run 26 tried it on a
+  rebuilt base; run 27 is its release run (`make signoff` in one go, 3 h
+  51 min) with cells_added 0, 67 nets routed with no marker, frozen
+  passing, and `signoff run --release` ending in SIGNOFF PASS. Its views
+  are kept in views/, and runs/signoff.csv holds its figures, which
+  equal run 26's.
 
 Open:
 
-* Margins stay thin: setup +5.0 ps, hold +1.6 ps at FF. The ECO stage's
+* `make signoff` of run 27 did not end with every step passing. Its
+  signoff run failed rebuilt: the three Liberty models list trst_n's
+  two setup arcs in the other order than run 26's kept views, with equal
+  values. The view script does not write arcs in a fixed order, so a
+  rebuild of equal views can fail rebuilt on order alone. Its project
+  checks failed on the first IR case, which reads the signoff run's
+  power table and ran beside that run before the table existed. The IR
+  cases now run after the signoff run (`make ir-cases`) and passed on
+  run 27's database, but `make signoff` has not run in one go with that
+  order: run 28 was stopped in its global route, to keep memory for the
+  release check.
+* Margins stay thin: setup +5.0 ps, hold +1.7 ps at FF. The ECO stage's
   incremental route costs fast-corner hold on rerouted clock nets
-  (run 25: -9.8 ps before the Vt step, +1.6 ps after it). Keeping the
-  trunks' wires with their rule lifted made it worse (run 24: -15.8 ps),
-  so the cause is not fixed.
+  (run 27: -9.8 ps before the Vt step, +1.6 ps after it on the base).
+  Keeping the trunks' wires with their rule lifted made it worse (run
+  24: -15.8 ps), so the cause is not fixed.
 * Clock arrival spread: the gated branch of ingress slot 0 is built
   unbalanced over two channels (81 ps between launch and capture on run
   24's worst hold path); cloning its gate is not done.
 * A metal-only ECO lifts the trunk rule for its route, so the nets that
-  it routes may run at the default spacing beside a trunk; the trial's
-  slack check passed, but a larger change may move clock arrivals.
-* Release 1.3 is not made: `make signoff` in a fresh clone, in one go,
-  which builds the base, checks it against release 1.2 and judges the
-  change, has not been run, nor `signoff run --release` on its
-  database. The README's figures are release 1.2's until then.
+  it routes may run at the default spacing beside a trunk. Release
+  1.3's slack equals the base's within 1.2 ps at every corner, and no
+  rerouted net lies on a reported path, but a larger change may move
+  clock arrivals.
 * The equivalence reference of the change is the base's synthesized
   netlist with the two changed registers' cones from the flow's
   synthesis of the patched RTL. Against that whole synthesis, equiv
@@ -135,20 +161,25 @@ Open:
   limit proved them once, and that proof is not part of the flow.
 * The spare flop of the change is on no scan chain, so scan does not
   cover the per-walk bit and its four gates.
-* `make signoff` of release 1.3 does not judge the base again with
-  signoff/mre.toml, as the plan of the release asked. The base's netlist
-  and GDS are checked against release 1.2's checksums instead, and
-  release 1.2 passed that configuration on the same files (run 25);
-  `make signoff-base` runs it where wanted (about 40 min more).
+* The timing edges of the change's bench cases (back-to-back walks, a
+  walk ending two cycles after an uncorrectable read, a reset in the
+  middle of a walk) were confirmed once with a probe; the bench checks
+  the counters only.
+* `make signoff` does not judge the base with signoff/mre.toml, as the
+  plan of release 1.3 asked; it checks the base's netlist and GDS
+  against release 1.2's checksums. `make signoff-base` judges it in
+  folders of its own against release 1.2's views from the history, and
+  passed on run 27's base when run after it.
 * Mutant survivors that no port check can reach are listed with their
   reasons in the verification plan.
 
-`make signoff` took 4 h 40 min for run 25 on this machine (15 cores):
-1 h 53 min to the routed, reported database (global route 42 min,
-detailed route 44 min on 14 threads), 1 h 7 min for the ECO stage with
-its incremental route (41 min, slowed by a trial run beside it; run 22
-routed the same nets in 30 min), then the views, the signoff run on 8
-jobs (about 36 min) and the project's steps (44 min).
+`make signoff` took 3 h 51 min for run 27 on this machine (15 cores),
+alone: 2 h 41 min to the base's ECO database (global route 40 min,
+detailed route 42 min on 14 threads, ECO stage 52 min with a 30.5 min
+incremental route), 3 min for the base check and the change's
+synthesis, 11 min for the metal-only change, then the views, the
+signoff run on 8 jobs (about 38 min) and the project's steps (56 min
+in all).
 
 ## Tools
 
@@ -191,8 +222,8 @@ Other targets:
 | `make views-keep` | Copies the small views and the manifest into views/ for a commit |
 | `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, and their failing cases |
 | `make routed-picture` | Picture of the routed GDS |
-| `make signoff` | Builds the base (variant `eco`, as release 1.2) where it is missing, checks its netlist and GDS against release 1.2, makes the change `CHANGE` (root_mismatch) in a copy and on the base's spares, then its views, `signoff run` with signoff/mre_root_mismatch.toml beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power and the view checks |
-| `make signoff-base` | The same judgement of the base alone with signoff/mre.toml, as release 1.2 |
+| `make signoff` | Builds the base (variant `eco`, as release 1.2) where it is missing, checks its netlist and GDS against release 1.2, makes the change `CHANGE` (root_mismatch) in a copy and on the base's spares, then its views, `signoff run` with signoff/mre_root_mismatch.toml beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power with its cases (`make ir-cases`) and the view checks |
+| `make signoff-base` | The same judgement of the base alone with signoff/mre.toml, in folders of its own (build/views_base, build/signoff/mre), its views against release 1.2's from commit 4644352 |
 | `make change-copy`, `change-bench`, `change-bench-released` | The change's patched copy under build/eco/CHANGE with its cases made from the patched model; its lock, design and bench checks; its bench on the released RTL, which must fail |
 | `make change-synth`, `change-base-check`, `change-edit-check`, `change-metal` | The flow's synthesis of the patched RTL and the equivalence reference; the base's checksums against the release; the edit file and the spare check without a route; the metal-only ECO of the edit file |
 | `make project-checks` | Scan flush, reset X check on RTL and netlist, TAP and BIST on the netlist, and their failing cases |
@@ -212,5 +243,5 @@ Other targets:
 | signoff/ | Locked limits, sign-off configuration and open items |
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
-| views/ | Kept hand-off views and their manifest, from run 25 |
+| views/ | Kept hand-off views and their manifest, from run 27 (release 1.3) |
 | eco/ | Functional changes after release (patches, edit file, changed registers, base checksums, design JSON) and the scripts that apply them, and the trial edit files of release 1.2 |
