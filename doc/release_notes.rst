@@ -24,7 +24,8 @@ existed (section 1.5). ``signoff run signoff/mre_root_mismatch.toml
 --release`` on the same database, in a checkout of commit b7e932d with
 run 27's views, record and pending list, ended in SIGNOFF PASS
 (runs/27_release_check.txt). No target, budget, derate or margin was
-eased. Release 1.3 is the commit that adds this section (tagged v1.3);
+eased. Release 1.3 is commit f0cca44 (tagged v1.3), which adds this
+section;
 its RTL, model, testbench, cases and flow scripts are release 1.2's,
 and the change is in eco/root_mismatch.
 

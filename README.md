@@ -53,8 +53,7 @@ The block is signed off as release 1.3. The figures below are run 27's
 (Rennes-MRE release notes, section 1), on the patched RTL and its
 bench. Each release stays buildable from its commit, which a clone of
 main holds (tags do not travel with it): release 1.0 is commit 10d8f68,
-1.1 is 3a8874a, 1.2 is 4644352, and 1.3 is the commit that adds its
-release notes, the first after b7e932d. `git checkout 4644352`, then
+1.1 is 3a8874a, 1.2 is 4644352 and 1.3 is f0cca44. `git checkout 4644352`, then
 `make signoff`, rebuilds release 1.2; `make signoff` at release 1.3's
 commit rebuilds 1.2's base and makes the change on it.
 
@@ -201,10 +200,9 @@ its patched copy and its bench on the released RTL (which must fail),
 the flow through global placement with the macro, supply and
 floorplan checks, `signoff run --early` on the placed database and the
 check cases, and ends with a line counting passed and failed steps.
-`.ci/run` with an empty HOME, in a fresh clone of commit 330ebb2
-(release 1.2), passed all five steps in 31 minutes on this machine, and
-in a fresh clone of commit cf84c81, with the change's step, all six in
-25 minutes, beside a metal-only route. `.ci/run` installs pytest if needed and calls it.
+`.ci/run` with an empty HOME, in a fresh clone of commit f0cca44
+(release 1.3), passed all six steps in 22 minutes on this machine,
+alone. `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
 
