@@ -27,7 +27,7 @@ OPENROAD   = openroad -no_splash -exit -threads 8
 
 .PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-change ci-flow ci-early ci-cases \
         check-names check-layout pins bumps \
-        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-base signoff-judged signoff-run final-checks ir-report clean
+        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-base signoff-change signoff-judged signoff-run final-checks ir-report clean
 
 all: final
 
@@ -309,6 +309,8 @@ ci-cases:
 	tests/cases/stage_check/run.sh $(CI_ODB)
 	tests/cases/register_names/run.sh $(RESULTS)/1_2_yosys.v
 	tests/cases/gds_dates_truncated/run.sh $(CURDIR)/build/checks/gds_dates_truncated
+	tests/cases/view_order/run.sh $(CURDIR)/build/checks/view_order_small \
+	  tests/cases/view_order/small.lib tests/cases/view_order/small.lef
 
 ODB ?= $(RESULTS)/3_place.odb
 
@@ -406,7 +408,11 @@ $(RESULTS)/6_final.odb:
 	fi
 
 # One session for each corner, each with its own parasitics and timing
-# model. The abstract is written in the SS session.
+# model. The abstract is written in the SS session. Every list in the
+# models, the abstract and the CSV views is then put in the fixed order of
+# flow/scripts/view_order.py, since the writers hand arcs and shapes over
+# in the database's order, which two databases of one layout need not
+# share (runs 26 and 27).
 views: $(VIEWS_FROM)/6_final.odb
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
@@ -419,12 +425,17 @@ views: $(VIEWS_FROM)/6_final.odb
 	cp $(VIEWS_FROM)/6_final.v   $(VIEWS)/mre.v
 	cp constraints/mre.sdc $(foreach mode,$(VIEW_MODES),constraints/mre_$(mode).sdc) $(VIEWS)
 	cp flow/mre_pins.csv flow/mre_bumps.csv $(VIEWS)
+	$(PYTHON) flow/scripts/view_order.py order $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef $(VIEWS)/mre_*.csv
 	$(PYTHON) flow/scripts/manifest.py write --views $(VIEWS) --source $(VIEWS_FROM) --run '$(RUN)'
 
-# The small views and the manifest go to views/ for a commit. The layout,
-# netlist and parasitics stay in the build, named by their checksums.
+# The small views and the manifest go to views/ for a commit, or those of
+# the base to views_base/ (make views-keep VIEWS=build/views_base
+# KEEP_TO=views_base). The layout, netlist and parasitics stay in the
+# build, named by their checksums.
+KEEP_TO ?= views
+
 views-keep:
-	$(PYTHON) flow/scripts/manifest.py keep --views $(VIEWS) --to views
+	$(PYTHON) flow/scripts/manifest.py keep --views $(VIEWS) --to $(KEEP_TO)
 
 # =============================================================================
 # Checks of the hand-off views
@@ -435,12 +446,12 @@ views-keep:
 PORT_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 PORT_WORK  = $(CURDIR)/build/checks/ports
 
-.PHONY: check-views check-lef check-liberty views-cases
+.PHONY: check-views check-lef check-liberty views-order views-cases
 
 # Every check runs, and the closing line counts them
 check-views:
 	@passed=0; failed=0; \
-	for step in check-lef check-liberty views-cases; do \
+	for step in check-lef check-liberty views-order views-cases; do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "view checks: $$step FAILED"; fi; \
 	done; \
@@ -467,10 +478,16 @@ check-liberty: $(PORT_WORK)/block.tsv
 	$(PYTHON) flow/scripts/check_liberty.py compare --block $(PORT_WORK) --model $(MODEL_WORK) \
 	  --limits signoff/mre.limits.toml
 
+# The built views are in the fixed order, and reordered copies of them come
+# back equal
+views-order:
+	$(PYTHON) flow/scripts/view_order.py check $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef $(VIEWS)/mre_*.csv
+	tests/cases/view_order/run.sh $(PORT_WORK)/view_order $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef
+
 # Each case breaks a copy of a view, and passes when its check fails
 views-cases: $(PORT_WORK)/block.tsv
-	tests/cases/lef_pin_moved/run.sh $(VIEWS)/mre.lef $(CURDIR)/build/checks/lef_pin_moved
-	tests/cases/liberty_arc_slowed/run.sh $(VIEWS)/mre_SS.lib $(CURDIR)/build/checks/liberty_arc_slowed \
+	tests/cases/lef_pin_moved/run.sh $(VIEWS)/mre.lef $(PORT_WORK)/lef_pin_moved
+	tests/cases/liberty_arc_slowed/run.sh $(VIEWS)/mre_SS.lib $(PORT_WORK)/liberty_arc_slowed \
 	  $(MAKE) --no-print-directory check-liberty
 
 # =============================================================================
@@ -478,34 +495,54 @@ views-cases: $(PORT_WORK)/block.tsv
 # =============================================================================
 
 # Release 1.3 is the change CHANGE on the base of release 1.2. make signoff
-# builds the base, checks its netlist and GDS against release 1.2, makes the
-# change in a copy and on the base's spares, and judges the changed
-# database: the signoff command's run with the change's configuration,
-# then the project's own scripts on the same database. make signoff-base
-# judges the base alone with signoff/mre.toml, as release 1.2 did, on the
-# same build.
+# builds the base, checks its netlist and GDS against release 1.2, makes
+# the change in a copy and on the base's spares (the metal-only route takes
+# 14 threads, so it runs alone), and then judges the two databases side by
+# side: the base with signoff/mre.toml against the base's kept views in
+# views_base/ (make signoff-base), and the change with its own
+# configuration against the views in views/ (make signoff-judged
+# JUDGED=CHANGE). Each judgement is the signoff command's run and then the
+# project's own scripts on the same database, in folders of its own. Both
+# must pass.
 BASE_ODB        = $(WORK)/results/asap7/mre/eco/6_final.odb
+JUDGED_LOGS     = $(CURDIR)/build/signoff/judged
+
+# Each judgement's signoff run takes 6 jobs, so that the two, with the
+# steps beside them, fill the machine's 15 cores and no more
+JUDGED_JOBS     = 6
 
 signoff:
 	$(MAKE) $(BASE_ODB) VARIANT=eco
 	$(MAKE) change-base-check
 	$(MAKE) change-synth
 	$(MAKE) change-metal
+	@rm -rf $(JUDGED_LOGS); mkdir -p $(JUDGED_LOGS); \
+	for judged in signoff-base signoff-change; do \
+	  ( $(MAKE) --no-print-directory $$judged SIGNOFF_JOBS=$(JUDGED_JOBS) > $(JUDGED_LOGS)/$$judged.log 2>&1; \
+	    echo $$? > $(JUDGED_LOGS)/$$judged.status ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
+	for judged in signoff-base signoff-change; do \
+	  echo "signoff: $$judged"; \
+	  cat $(JUDGED_LOGS)/$$judged.log; \
+	  if [ "$$(cat $(JUDGED_LOGS)/$$judged.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$judged FAILED"; fi; \
+	done; \
+	echo "judgements: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-change:
 	$(MAKE) signoff-judged JUDGED=$(CHANGE) SIGNOFF_CONFIG=mre_$(CHANGE)
 
-# The base is judged in folders of its own, beside the change's, and its
-# views are compared with those of release 1.2, taken from the history
-# (commit 4644352), since views/ holds the change's
-BASE_RELEASE      = 4644352
-BASE_RELEASE_DIR  = build/released/$(BASE_RELEASE)
-
+# The base's views are built in build/views_base and compared with
+# views_base/, which the fixed-order view script wrote from a base
+# database of the same layout (netlist and GDS checksums equal release
+# 1.2's).
 signoff-base:
-	rm -rf $(BASE_RELEASE_DIR); mkdir -p $(BASE_RELEASE_DIR)
-	git archive $(BASE_RELEASE) views | tar -x -C $(BASE_RELEASE_DIR)
 	$(MAKE) signoff-judged JUDGED=eco SIGNOFF_CONFIG=mre VIEWS=$(CURDIR)/build/views_base \
 	  SIGNOFF_LOGS=$(CURDIR)/build/signoff/steps_base PORT_WORK=$(CURDIR)/build/checks/ports_base \
-	  SPARE_WORK=$(CURDIR)/build/checks/spares_base \
-	  SIGNOFF_FLAGS='-D views=$(BASE_RELEASE_DIR)/views -D built_views=build/views_base'
+	  SPARE_WORK=$(CURDIR)/build/checks/spares_base
 
 # Sign-off judges the ECO stage's result, or a change's
 JUDGED ?= eco
@@ -597,7 +634,7 @@ scan-flush: dft-netlist
 	scripts/scan_flush.sh $(DFT_NETLIST) $(DFT_WORK)/scan_flush
 
 reset-x:
-	scripts/reset_x.sh --work build/dft/reset_x
+	scripts/reset_x.sh --work $(DFT_WORK)/reset_x_rtl
 
 reset-x-netlist: dft-netlist
 	scripts/reset_x.sh --netlist $(DFT_NETLIST) --work $(DFT_WORK)/reset_x
@@ -608,7 +645,7 @@ bist-tap: dft-netlist
 # Each case breaks the design on purpose, and passes when its check fails
 project-cases: dft-netlist
 	tests/cases/scan_broken/run.sh $(DFT_NETLIST) $(DFT_WORK)/scan_broken
-	tests/cases/reset_x_removed/run.sh build/dft/reset_x_removed
+	tests/cases/reset_x_removed/run.sh $(DFT_WORK)/reset_x_removed
 	tests/cases/bist_fault/run.sh $(DFT_NETLIST) $(DFT_WORK)/bist_fault
 	tests/cases/slvt_over/run.sh $(RESULTS) $(DFT_WORK)/slvt_over $(ORFS) run
 

@@ -13,12 +13,13 @@ patience = 4
 # ECO stage, which make signoff judges, and base the flow's own result
 # before it (signoff run ... -D variant=base). views is the folder of the
 # committed views that rebuilt compares, and built_views that of the views
-# just built: make signoff-base takes the views of release 1.2 from the
-# history and builds the base's own beside the change's.
+# just built: the base's are kept in views_base/ and built in
+# build/views_base (make signoff-base), beside the change's in views/ and
+# build/views.
 [vars]
 variant     = "eco"
-views       = "views"
-built_views = "build/views"
+views       = "views_base"
+built_views = "build/views_base"
 
 [files]
 synth = "build/flow/results/asap7/mre/base/1_2_yosys.v"
@@ -211,8 +212,8 @@ reason = "the declared length is authoritative and ing_empty is not used (Rennes
 # Hand-off views
 # =============================================================================
 
-# The views kept in views/ against those that make views has just built from
-# the judged database (views/manifest.toml names their run). The layout,
+# The views kept in $views against those that make views has just built
+# from the judged database (the manifest in $views names their run). The layout,
 # netlist and parasitics are kept as checksums in the manifest alone.
 [[rebuilt]]
 committed = "$views/mre.lef"

@@ -48,7 +48,7 @@ def sha256(path):
 
 # The files that the views are made from, besides the database
 SOURCES = ["Makefile", "constraints", "flow/config.mk", "flow/mre_pins.csv", "flow/mre_bumps.csv",
-           "flow/scripts/views.tcl", "flow/scripts/manifest.py"]
+           "flow/scripts/views.tcl", "flow/scripts/view_order.py", "flow/scripts/manifest.py"]
 
 
 def commit():
