@@ -310,7 +310,8 @@ ci-cases:
 	tests/cases/register_names/run.sh $(RESULTS)/1_2_yosys.v
 	tests/cases/gds_dates_truncated/run.sh $(CURDIR)/build/checks/gds_dates_truncated
 	tests/cases/view_order/run.sh $(CURDIR)/build/checks/view_order_small \
-	  tests/cases/view_order/small.lib tests/cases/view_order/small.lef
+	  tests/cases/view_order/small.lib tests/cases/view_order/small.lef \
+	  tests/cases/view_order/small_pins.csv tests/cases/view_order/small_bumps.csv
 
 ODB ?= $(RESULTS)/3_place.odb
 
@@ -482,7 +483,7 @@ check-liberty: $(PORT_WORK)/block.tsv
 # back equal
 views-order:
 	$(PYTHON) flow/scripts/view_order.py check $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef $(VIEWS)/mre_*.csv
-	tests/cases/view_order/run.sh $(PORT_WORK)/view_order $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef
+	tests/cases/view_order/run.sh $(PORT_WORK)/view_order $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef $(VIEWS)/mre_*.csv
 
 # Each case breaks a copy of a view, and passes when its check fails
 views-cases: $(PORT_WORK)/block.tsv

@@ -16,8 +16,9 @@ cases. Each round worked concrete cases through the plan, recomputed
 its budgets and kept only faults that it could show with a failing
 case. Rows R1 to R14 come from the first round and rows R15 to R20
 from the second. Every finding held. Rows R21 to R25 come from the
-review of the release 1.1 plan (section 6), and rows R26 to R30 from
-the review of the release 1.3 plan (section 9). The plan, with its fixes, became
+review of the release 1.1 plan (section 6), rows R26 to R30 from
+the review of the release 1.3 plan (section 9), and rows R31 and R32
+from the review of the release 1.3.1 plan (section 10). The plan, with its fixes, became
 the Rennes-MRE block specification, and the fixes seen at the ports
 are stated in the Rennes-MRE interface specification.
 
@@ -655,3 +656,50 @@ failing cases. Each finding below changed the plan.
        database before the route.
      - The spare check before the route and on the final database
        (runs 26 and 27)
+
+10. Review of the release 1.3.1 plan
+====================================
+
+The plan of release 1.3.1 (the release run of 1.3 in one go, with the
+views written in a fixed order) was read against the Makefile's view,
+base and release targets, the kept views of releases 1.2 and 1.3 and
+run 27, looking for failing cases. Each finding below changed the
+plan.
+
+.. list-table:: Review findings of the release 1.3.1 plan
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The base was judged against release 1.2's kept views, taken from
+       commit 4644352, whose models list trst_n's setup_rising before
+       setup_falling and clk's min_clock_tree_path before
+       max_clock_tree_path. A script that sorts arcs by type puts them
+       the other way round, so rebuilt fails on the unchanged base.
+     - High
+     - The base's views, written by the fixed-order script from a base
+       database of the 1.3 layout (netlist and GDS checksums equal to
+       1.2's), are kept in views_base/ as the base's own reference, and
+       ``make signoff`` judges the base with signoff/mre.toml beside
+       the change.
+     - Run 29, the release run of 1.3.1: both judgements; the base's
+       views against 1.2's in runs/29_order_proof.txt, section 5
+   * - R32
+     - Views kept again with ``make views`` and ``make views-keep``
+       drop the IR report and its drop map, which only ``make
+       ir-report`` writes, and rebuilt does not compare them. A second
+       views step on one database gives equal files with the old
+       script too, so it proves nothing about order.
+     - High
+     - The kept views are written with the IR report step after them,
+       and the one-go run's views must equal them. The order proof uses
+       two databases whose models from the old script differ in order
+       (runs 26 and 27).
+     - runs/29_order_proof.txt; the manifests of views/ and
+       views_base/ against run 29's own views
+

@@ -7,7 +7,7 @@
 Rennes-MRE release notes
 ==========================
 
-1. Release 1.3
+2. Release 1.3
 ==============
 
 Release 1.3 is the layout of run 27 (runs/27_release.rst): ``make
@@ -20,7 +20,7 @@ database with signoff/mre_root_mismatch.toml and the project's checks.
 That signoff run passed 30 checks, frozen among them, and failed
 rebuilt on the order of two Liberty arcs against run 26's kept views;
 the project checks failed on one IR case that ran before its input
-existed (section 1.5). ``signoff run signoff/mre_root_mismatch.toml
+existed (section 2.5). ``signoff run signoff/mre_root_mismatch.toml
 --release`` on the same database, in a checkout of commit b7e932d with
 run 27's views, record and pending list, ended in SIGNOFF PASS
 (runs/27_release_check.txt). No target, budget, derate or margin was
@@ -29,7 +29,7 @@ section;
 its RTL, model, testbench, cases and flow scripts are release 1.2's,
 and the change is in eco/root_mismatch.
 
-1.1 The change and its reason
+2.1 The change and its reason
 -----------------------------
 
 Counter 20, root_mismatch, shows a root entry whose leg count
@@ -57,7 +57,7 @@ bench fails on the released RTL (``make change-bench-released``):
    walk: root_mismatch is 15, expected 2 to 2
    resets: root_mismatch is 1, expected 0 to 0
 
-1.2 The patch
+2.2 The patch
 -------------
 
 The walker gains one register without reset, uncorrectable_seen_q,
@@ -109,7 +109,7 @@ and 54 with a split end on a pin that every metal-only session routes
 again) with no marker, and 41 of them came out with other geometry;
 the bound of 80 allows for those 67 and a few neighbours.
 
-1.3 Results
+2.3 Results
 -----------
 
 .. table:: Slack of release 1.3 beside release 1.2 (worst of the four modes)
@@ -136,7 +136,7 @@ patched reference, and rtl the final netlist against the patched RTL
 (19,610 of 19,633 next states proved, the other 23 on 64 random runs,
 as for the base).
 
-1.4 Views
+2.4 Views
 ---------
 
 The views were built by ``make views`` from run 27's changed database
@@ -173,7 +173,7 @@ throughout, and the GDS and netlist in the change.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-1.5 Listed misses and open items
+2.5 Listed misses and open items
 --------------------------------
 
 * ``make signoff`` of run 27 did not end with every step passing: its
@@ -212,7 +212,7 @@ throughout, and the GDS and netlist in the change.
   clock nets, which its Vt step mends; the cause is not fixed.
 * The gated clock branch of ingress slot 0 is built unbalanced over two
   channels, and a metal-only ECO lifts the trunk rule for its route
-  (release 1.2's notes, section 2.5).
+  (release 1.2's notes, section 3.5).
 * The drc check ran its deck on 126 of the die's 630 windows, which it
   drew itself, and does not judge 16 rules that stock blocks break too.
 
@@ -220,7 +220,7 @@ Release 1.2 stays buildable from its commit: ``git checkout 4644352``
 in a clone beside the locked limits, then ``make signoff`` (which, at
 that commit, builds and judges the base alone).
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the layout of run 25 (runs/25_release.rst): ``make
@@ -228,7 +228,7 @@ signoff`` in a fresh clone of commit e0ad756, beside the locked limits,
 in one go, and its ECO stage's database (variant ``eco``). The RTL is
 the one frozen at commit 279b9d7, unchanged. ``signoff run signoff/mre.toml --release`` on that database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge (runs/25_release_check.txt). No target, budget, derate or margin was eased.
 
-2.1 Changes against release 1.1
+3.1 Changes against release 1.1
 -------------------------------
 
 * The metal-only ECO (``make metal-eco``) removes the wires of the nets
@@ -239,7 +239,7 @@ the one frozen at commit 279b9d7, unchanged. ``signoff run signoff/mre.toml --re
   rerouted nets by wire geometry, and writes its GDS with zero dates.
   The causes are in the Rennes-MRE design review, section 8.
 * The trial metal-only change on release 1.1 (run 23) passed frozen,
-  routing, drc, lvs, equiv and slack (section 1.4).
+  routing, drc, lvs, equiv and slack (section 3.4).
 * ``make eco-picture`` draws what a metal-only change altered in the
   GDS inside a window.
 * The checks of the split ends and the trunk rule are one file shared
@@ -257,7 +257,7 @@ differs from it in the scripts named above and in test scripts. Later
 commits change only the metal-only ECO's script, the picture target,
 documents, the kept views, the record and the pending list.
 
-2.2 Results
+3.2 Results
 -----------
 
 The figures below are run 25's, at SS, TT and FF in the four modes.
@@ -286,7 +286,7 @@ The figures below are run 25's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-2.3 Views
+3.3 Views
 ---------
 
 The views were built by ``make views`` from run 25's ECO database and
@@ -319,7 +319,7 @@ rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-2.4 Trial metal-only change
+3.4 Trial metal-only change
 ---------------------------
 
 Run 23 (runs/23_metal_eco.rst) moved one load of net11963 behind two
@@ -333,7 +333,7 @@ frozen,routing,drc,lvs,equiv,slack`` passed all six checks, with setup
 cells_added 0 and nets_rerouted 32. The spare check passed on
 it and listed the two inverters as used.
 
-2.5 Listed misses and open items
+3.5 Listed misses and open items
 --------------------------------
 
 * Margins stay thin: setup +5.0 ps at SS, hold +1.6 ps at FF. The ECO
@@ -366,7 +366,7 @@ of main holds: ``git checkout 10d8f68`` (1.0) or ``git checkout
 3a8874a`` (1.1) in a clone beside the locked limits, then ``make
 signoff``.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 22 (runs/22_release.rst): ``make
@@ -378,7 +378,7 @@ signoff/mre.toml --release`` on that database, in a checkout of commit
 SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults
 had nothing to judge. No target, budget, derate or margin was eased.
 
-3.1 Changes against release 1.0
+4.1 Changes against release 1.0
 -------------------------------
 
 * Spare cells in the base: 83 modules of 25 cells (2,075 cells,
@@ -404,9 +404,9 @@ After commit 8bcc375 the flow is unchanged. Later commits add the
 metal-only ECO scripts and the trial's configuration, documents, the
 kept views, the record and the pending list, drop the spare check from
 CI on the globally placed database, and fix the SLVT case's script,
-which stopped on the marked spare gates in run 22 (section 2.4).
+which stopped on the marked spare gates in run 22 (section 4.4).
 
-3.2 Results
+4.2 Results
 -----------
 
 The figures below are run 22's, at SS, TT and FF in the four modes.
@@ -435,7 +435,7 @@ The figures below are run 22's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-3.3 Views
+4.3 Views
 ---------
 
 The views were built by ``make views`` from run 22's ECO database and
@@ -468,7 +468,7 @@ zero, so a rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-3.4 Listed misses and open items
+4.4 Listed misses and open items
 --------------------------------
 
 * The project checks of run 22 failed on one case: the SLVT case's
@@ -491,7 +491,7 @@ zero, so a rebuild of the same database repeats it.
 Release 1.0 stays buildable from its commit: ``git checkout 10d8f68``
 in a clone beside the locked limits, then ``make signoff``.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 19 (runs/19_signoff.rst): ``make
@@ -508,7 +508,7 @@ that of 7e53efb; the commits after 7e53efb change only documents, the
 kept views (the IR report joined them after the release run), the
 sign-off record and the pending list.
 
-4.1 Results
+5.1 Results
 -----------
 
 The figures below are the release run's and the project's checks', at SS, TT and FF in the four
@@ -534,7 +534,7 @@ modes func, shift, capture and mbist.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-4.2 Views
+5.2 Views
 ---------
 
 The views were built by ``make views`` from run 19's ECO database and
@@ -590,7 +590,7 @@ damaged copy fails its check. Sign-off's rebuilt check found the kept
 abstract, models, constraints, pin order and bumps equal to those just
 built.
 
-4.3 Open items and known limits
+5.3 Open items and known limits
 -------------------------------
 
 One own item stays open in signoff/pending: the ECO stage routes the

@@ -2,34 +2,15 @@
 # =============================================================================
 # view_order.py    Fixed order of every list in the hand-off views
 # =============================================================================
-#
-# The timing-model writer and the abstract writer hand over arcs, pins and
-# shapes in the order that they find them in the database, and two
-# databases of the same layout can hold them in another order (runs 26 and
-# 27 listed trst_n's two setup arcs the other way round). make views puts
-# every list into the order below, so that the views follow the layout
-# alone:
-#
-#   Liberty   library: attributes as written, then lu_table_template and
-#             type groups by name, then cells by name
-#             cell: attributes, then pins by name, pg_pins by name, buses
-#             by name; a bus's attributes, then its bits from the highest
-#             index down
-#             pin: attributes, then timing arcs by related pin, timing type
-#             (which holds the edge: setup_falling before setup_rising),
-#             timing sense and when, then internal_power groups likewise
-#             arc: attributes, then its tables in the order cell_rise,
-#             rise_transition, cell_fall, fall_transition, rise_constraint,
-#             fall_constraint
-#   LEF       pins by name; in each port and in the obstructions, layers
-#             by name and each layer's rectangles by their coordinates
-#   CSV       comment lines and header first, then pins by edge and order,
-#             bumps by y, x and net
-#
-# Attribute lines keep their written order inside each group, since an
-# index must come before its values. A line that fits none of the forms
-# stops the script, so that no view is written half in order.
-#
+
+# The model and abstract writers hand arcs, pins and shapes over in the
+# database's order, which two databases of one layout need not share (runs
+# 26 and 27), so make views sorts every list into the orders given in the
+# Rennes-MRE integration notes, section 10. Group headers, closing braces
+# and LEF shape lines that fit no known form stop the script. Liberty
+# attribute lines and the lines of a LEF pin outside its ports are kept in
+# place without being read.
+
 # Usage: view_order.py order FILE...   puts each file in the fixed order
 #        view_order.py check FILE...   fails on a file not in that order
 

@@ -4,7 +4,7 @@
 # =============================================================================
 
 # Usage: run.sh WORK VIEW...
-# Each view (Liberty or LEF, already put in the fixed order by make views)
+# Each view (Liberty, LEF or CSV, already put in the fixed order by make views)
 # is copied with its lists reversed (shuffle.py). The order check must fail
 # on the copy, view_order.py must give back the view byte for byte, and a
 # reversed copy with one figure changed must not come back equal.

@@ -5,9 +5,10 @@
 
 # Usage: shuffle.py VIEW OUT [--change]
 # Liberty: every group's child groups reversed (arcs, pins, bus bits,
-# tables). LEF: the pins reversed, and each layer's rectangles reversed.
-# With --change, the first number of a values line or of a RECT is raised
-# by one, so that the copy no longer holds the same figures.
+# tables). LEF: the pins reversed, and in each port and in OBS the layer
+# sections and each section's rectangles reversed. CSV: the rows reversed.
+# With --change, the first number of a values line or a RECT, or the last
+# field of a CSV row, is raised by one, so that the copy no longer holds the same figures.
 
 import re
 import sys
@@ -57,23 +58,48 @@ def reverse_lef(lines):
     for pin in reversed(pins):
         out += pin
     out += lines[index:]
-    # rectangles of each layer section reversed
-    result, run = [], []
-    for line in out + [""]:
-        if line.strip().startswith("RECT"):
-            run.append(line)
-            continue
-        result += list(reversed(run))
-        run = []
-        result.append(line)
-    return result[:-1]
+
+    # layer sections of each port and of OBS reversed, and the rectangles
+    # of each section reversed
+    result, sections = [], None
+    for line in out:
+        if line.strip() in ("PORT", "OBS"):
+            result.append(line)
+            sections = []
+        elif sections is not None and line.strip() == "END":
+            for layer, rects in reversed(sections):
+                result += [layer] + list(reversed(rects))
+            result.append(line)
+            sections = None
+        elif sections is not None and line.strip().startswith("LAYER"):
+            sections.append((line, []))
+        elif sections is not None:
+            sections[-1][1].append(line)
+        else:
+            result.append(line)
+    return result
 
 
-lines = reverse_liberty(lines) if source.endswith(".lib") else reverse_lef(lines)
+def reverse_csv(lines):
+    head = 0
+    while lines[head].startswith("#"):
+        head += 1
+    rows = [line for line in lines[head + 1:] if line]
+    return lines[:head + 1] + list(reversed(rows)) + [""]
+
+
+if source.endswith(".lib"):
+    lines = reverse_liberty(lines)
+elif source.endswith(".lef"):
+    lines = reverse_lef(lines)
+else:
+    lines = reverse_csv(lines)
 if change:
+    figure = re.compile(r'(\s*(?:values\("|RECT\s+))(-?[\d.]+)(.*)$')
+    last_field = re.compile(r'([^#].*,)(-?[\d.]+)()$')
     for number, line in enumerate(lines):
-        match = re.match(r'(\s*(?:values\("|RECT\s+))(-?[\d.]+)(.*)$', line)
+        match = figure.match(line) or (source.endswith(".csv") and last_field.match(line))
         if match:
-            lines[number] = f"{match.group(1)}{float(match.group(2)) + 1:.5f}{match.group(3)}"
+            lines[number] = f"{match.group(1)}{float(match.group(2)) + 1:.3f}{match.group(3)}"
             break
 open(target, "w").write("\n".join(lines))

@@ -38,7 +38,8 @@ MACRO small
   END dout[0]
   OBS
     LAYER M1 ;
-     RECT  0 0 20 10 ;
+     RECT  0 0 20 4 ;
+     RECT  0 6 20 10 ;
     LAYER M2 ;
      RECT  0 0 20 10 ;
   END

@@ -2,6 +2,7 @@ library (small_SS) {
   comment : "A small timing model in the fixed order, written for the view order case";
   delay_model : table_lookup;
   time_unit : "1ps";
+
   lu_table_template(template_1) {
     variable_1 : total_output_net_capacitance;
     index_1("1.44000,  2.88000");
@@ -38,6 +39,51 @@ library (small_SS) {
         }
         cell_fall(scalar) {
           values("326.13428");
+        }
+      }
+    }
+    pin("din") {
+      direction : input;
+      capacitance : 0.6;
+      timing() {
+        related_pin : "clk";
+        timing_sense : positive_unate;
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("8.00000");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_sense : negative_unate;
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("30.00000");
+        }
+      }
+    }
+    pin("rst_in") {
+      direction : input;
+      capacitance : 0.5;
+      timing() {
+        related_pin : "clk";
+        timing_type : recovery_rising;
+        rise_constraint(scalar) {
+          values("41.50000");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : recovery_rising;
+        rise_constraint(scalar) {
+          values("52.25000");
+        }
+      }
+      timing() {
+        related_pin : "tck";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("12.00000");
         }
       }
     }
