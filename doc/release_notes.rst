@@ -7,6 +7,187 @@
 Rennes-MRE release notes
 ==========================
 
+1. Release 1.3.1
+================
+
+Release 1.3.1 is release 1.3's layout, built and judged again in one go
+by run 29 (runs/29_release.rst): ``make signoff`` in a fresh clone of
+commit b20ff3a, beside the locked limits, with HOME unset, alone on the
+machine. It changes no design file and no layout, and no target,
+budget, derate or margin. The base's netlist and GDS (dates zeroed)
+equal release 1.2's, and the change's equal release 1.3's. The base
+judged with signoff/mre.toml and the change judged with
+signoff/mre_root_mismatch.toml both ended in SIGNOFF PASS, rebuilt and
+frozen passing, and every project step passed, the IR cases after the
+signoff run. The run took 4 h 47 min, under the 5.5 h bound. Release
+1.3.1 is the commit tagged v1.3.1, which adds this section to run 29's
+views and record (commit b2930ef).
+
+1.1 Changes and their reasons
+-----------------------------
+
+Run 27, the release run of 1.3, ended with two failed steps. Its
+signoff run failed rebuilt, because the three Liberty models listed
+trst_n's two setup arcs in the other order than the kept views of run
+26, with equal values, on databases with equal netlist and GDS. Its
+project checks failed on the first IR case, which read the signoff
+run's power table before that run had written it. Release 1.3.1 mends
+both and judges the base inside the same run:
+
+* ``make views`` puts every list of the Liberty models, the abstract
+  and the CSV views in a fixed order (flow/scripts/view_order.py), so
+  that the views follow the layout and not the order in which the
+  writers find arcs and shapes in the database. The orders are given
+  in the Rennes-MRE integration notes, section 10. ``make
+  check-views`` fails a view that is not in that order.
+* The base has kept views of its own in views_base/, written by the
+  fixed-order script from run 27's base database. Release 1.2's kept
+  views are in the writers' order, so the base judged against them
+  would fail rebuilt on order alone. The base's views differ from 1.2's
+  in the order of clk's and tck's two clock insertion arcs and of
+  trst_n's two setup arcs, in the place of VDD and VSS among the
+  abstract's pins and in the order of their straps, and in nothing
+  else (runs/29_order_proof.txt, section 5).
+* ``make signoff`` judges the base with signoff/mre.toml and the change
+  with its own configuration side by side, after the metal-only route,
+  each with its signoff run on 6 jobs and its project steps in folders
+  of its own. The reset check's and the view cases' work folders now
+  follow the judged variant, so that the two judgements share none.
+* The IR report's three cases run after the signoff run (``make
+  ir-cases``), as commit f86b622 set them.
+
+1.2 Order proof
+---------------
+
+Run 26's and run 27's changed databases hold the same layout (equal
+GDS, netlist and parasitics) and differ in their bytes (SHA-256
+f95d6795... and 3cf9be18...). Their models from release 1.3's view
+script differ in trst_n's setup arcs, and rebuilt fails between them.
+The fixed-order script gives equal files from both, and rebuilt passes
+(runs/29_order_proof.txt):
+
+.. table:: Views of runs 26 and 27 from the two view scripts
+
+   ====================== ================================ ==================================
+   View                   Release 1.3's script             Fixed-order script (c9f5ff9)
+   ====================== ================================ ==================================
+   mre_SS.lib             differ (4 entries of trst_n)     equal
+   mre_TT.lib             differ (4 entries of trst_n)     equal
+   mre_FF.lib             differ (4 entries of trst_n)     equal
+   mre.lef, SDC, CSV      equal                            equal
+   rebuilt between them   FAIL, 8 of 11                    PASS, 11 of 11
+   ====================== ================================ ==================================
+
+Release 1.2's and release 1.3's kept views, put in the fixed order by
+the script, equal the fixed-order views of the base and of the change.
+
+The view order case of ``make check-views`` reverses every list of
+each view, which must then fail the order check and come back byte for
+byte, and changes one figure, which must not come back equal. On its
+small files (also run in CI) it caught all 22 mutants of the order
+script that were tried once outside the flow, among them a sort key
+without the related pin, the timing type or the text tie-break, no
+layer, obstruction, rectangle or CSV sort, and a check that always
+passes.
+
+1.3 Results
+-----------
+
+Run 29 built the base in 3 h 02 min and the change in 21 min more, and
+judged both side by side in 80 min (runs/29_release.rst, section 1).
+
+.. table:: Sign-off of run 29
+
+   ==================== ================================ ================================
+   Item                 Base (signoff/mre.toml)          Change (signoff/mre_root_mismatch.toml)
+   ==================== ================================ ================================
+   Layout checksums     equal release 1.2's              equal release 1.3's
+   Verdict              SIGNOFF PASS, 30 passed          SIGNOFF PASS, 31 passed
+   rebuilt              11 of 11, against views_base/    11 of 11, against views/
+   frozen               not applicable                   5 of 5
+   record               21 of 21                         21 of 21
+   Setup at SS          +4.998 ps                        +4.998 ps
+   Hold at FF           +1.582 ps                        +1.653 ps
+   Project steps        7 of 7                           7 of 7
+   ==================== ================================ ================================
+
+Every figure of the base equals release 1.2's and every figure of the
+change equals release 1.3's (section 2.3), so runs/signoff.csv, whose
+rows both record checks compared, is unchanged. The IR cases ran after
+the signoff runs and passed, and so did the view checks with the order
+case.
+
+1.4 Views
+---------
+
+views/ holds the change's views and views_base/ the base's. Both were
+written by the fixed-order script from run 27's databases before run
+29, and run 29's own views, taken after its IR report, equal them in
+all 18 files each, so that only the manifests were written again
+(run 29, commit b20ff3a; database SHA-256
+112433e7e6a0790998110a73a2eaa18e26d5b583ecf2dbe2b837a358b843749b for
+the change and
+578e43170f7b8295dd2acc43ec793f596283b970777b43a15c905ffa574efd4f for
+the base). The GDS checksums are of files whose dates are zero. The
+table below lists the files that differ from the releases before, or
+that name the layout.
+
+.. table:: Views of release 1.3.1
+
+   ================= ================================================================ ================================================================
+   File              views/ (change)                                                  views_base/ (base)
+   ================= ================================================================ ================================================================
+   mre.gds           ce14bf45124f9b1c19510af9f333035785b7c95e0b4ed7e7438b91c5b7177598 8717f8a648e4d572a8fd8edf51628151deb4c2c67a4f6d193f1daafffde52158
+   mre.v             6e650e3bb1546f094435030b7f038436a230a36e0d55a693e3a45872a80aadba 46f5d2061443a032aebc78bbf44b8d0ab4d20d921a79d03534f12e3a774dcb0f
+   mre.lef           8f3b5c87758e8c12c88915bbd91c232838d9a72f4a087d93f52d1d722ebe104b 8f3b5c87758e8c12c88915bbd91c232838d9a72f4a087d93f52d1d722ebe104b
+   mre_SS.lib        97ddca0beba15b50e5edef7d462b6ca4d3322cc1296590736afe5b879f96d48a cdb2a0661331e66d57d3f4378ab99ab9cdf818107f1f3aa5a4c34e6e40528bc8
+   mre_TT.lib        f691bce4c68f2179afdbc928f818c12866fba5fbf99892a9968e34ddc11b77ac c347fe536a455ef3b90a97af87452864b294cf3b85abbc95d8d5a847df27d3e2
+   mre_FF.lib        b39c2f83ed5e82402625a478f22b6d821cb856976d96dca9995f66854f6bb9a8 258a717d13f5fff2c952cfae9b45f9657781565c79b3c444ec49ae3960b53807
+   mre_ir_report.txt 3e3c867d5f339f7fab703d5f7a6d73b6bf5b64e7077dc4ccca82dd34d0ba0dbe f23c70f1fa01722a7aa45a36e659f5e938455e999c5074d6806ca09bb0a00d0c
+   ================= ================================================================ ================================================================
+
+The GDS and netlist of views/ are release 1.3's and those of
+views_base/ release 1.2's. The abstract of both is the same file. The
+parasitics, IR report and drop map of views/ equal release 1.3's and
+those of views_base/ release 1.2's, and the SDC, pin order and bump
+files of both equal those of both releases.
+
+1.5 Release checks
+------------------
+
+The release checks of section 2 and of release 1.2 on run 29's databases,
+``signoff run signoff/mre_root_mismatch.toml --release`` and ``signoff
+run signoff/mre.toml --release`` at commit b2930ef, had not ended when
+this section was written.
+
+1.6 Listed misses and open items
+--------------------------------
+
+* The order script keeps Liberty attribute lines and the lines of a
+  LEF pin outside its ports in place without reading them, so a
+  malformed line there passes. It does not sort several ports of one
+  LEF pin (the abstract has one port for each pin), orders only the
+  first macro of a LEF, and keeps the writer's table template numbers
+  (the models have one template today). A probe of the script found
+  these, and none of them changes this layout's views.
+* The order script's header comment was made accurate on these points
+  after run 29 (commit ccffb2f, comment lines only), and the view
+  order case was given CSV views and more cases in the same commit.
+  Run 29 ran the case as commit b20ff3a had it; the new case passed on
+  run 29's views afterwards (runs/29_release.rst, section 5).
+* The tally of steps in ``make signoff`` and in ``make signoff-judged``
+  is written twice (the duplicates tool's D1, same shape, marked
+  boilerplate).
+* These carry over from release 1.3 (section 2.5): the equivalence
+  reference with patched cones, the spare flop on no scan chain, the
+  bench's unchecked timing edges, the shape-duplicate pair in
+  edits.tcl, the thin margins (setup +5.0 ps, hold +1.7 ps), the
+  unbalanced gated branch of ingress slot 0, the trunk rule lifted in
+  a metal-only route, and drc on 126 of 630 windows.
+
+Release 1.3 stays buildable from its commit f0cca44, and 1.2 from
+4644352.
+
 2. Release 1.3
 ==============
 

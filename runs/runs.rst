@@ -51,6 +51,7 @@ own record, named in the last column.
    26   metal ECO, trial       +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 26_root_mismatch_trial.rst
    27   metal ECO, release run +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 27_release.rst
    28   global route, stopped  n/a       n/a        n/a      n/a      n/a   n/a        27_release.rst
+   29   metal ECO, release run +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 29_release.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -149,3 +150,10 @@ change's signoff run (setup at SS and hold at FF, as for run 19), which
 equal run 26's. Run 28 is ``make signoff`` in a fresh clone of f86b622,
 stopped in its global route so that its detailed route would not share
 memory with run 27's release check; its record is section 8 of run 27's.
+
+Run 29 is ``make signoff`` in a fresh clone of b20ff3a, in one go: the
+base and the root_mismatch change built as in run 27, then both judged
+side by side, the base with signoff/mre.toml and the change with its
+own configuration. Its row gives the change's figures (setup at SS and
+hold at FF, as for run 19), which equal run 27's; the base's equal run
+25's.

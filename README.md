@@ -13,7 +13,7 @@ Configuration and readback travel in band. The block is one flat level,
 ![Routed layout of run 22](runs/routed_r22.png)
 
 The picture shows run 22's ECO database, released as 1.1 (M2 to M7 of
-its GDS). Runs 25 and 27 built the same base again with the same GDS
+its GDS). Runs 25, 27 and 29 built the same base again with the same GDS
 SHA-256, so it is the base of releases 1.2 and 1.3 too. It shows the
 macro band along the north edge (root and register files, node group,
 payload banks, templates from west to east), the logic in the south
@@ -26,39 +26,42 @@ spare-picture`).
 
 The second picture is the window of the GDS that release 1.3's
 metal-only change altered (`make eco-picture VARIANT=root_mismatch
-WINDOW=40,66,80,98`, drawn from run 26's GDS, which has run 27's
-SHA-256): the five spares of spare_m27 and spare_m35 that carry the
+WINDOW=40,66,80,98`, drawn from run 26's GDS, which has the SHA-256 of
+runs 27 and 29): the five spares of spare_m27 and spare_m35 that carry the
 change and the wires routed to them, on M1 to M5.
 
 ## Targets and results
 
-Release 1.3 is run 27 (runs/27_release.rst): `make signoff` in a fresh
-clone of commit e829cf2, beside the locked limits, in one go, with HOME
-unset. It built release 1.2's base again (netlist and GDS checksums
-equal to 1.2's), made the root_mismatch change on five of its spares
-in metal only, and judged the changed database with
-signoff/mre_root_mismatch.toml. That signoff run passed 30 checks,
-with frozen passing, and failed rebuilt on the order of two Liberty
-arcs against the previous run's kept views; its project checks failed
-on one IR case that ran before its input existed (listed below). With
-run 27's views kept, `signoff run signoff/mre_root_mismatch.toml
---release` on the same database, in a checkout of commit b7e932d,
-ended in **SIGNOFF PASS** (runs/27_release_check.txt), and the IR
-cases passed there in their new place after the signoff run.
-`make signoff-base` then judged run 27's base in the same clone with
-signoff/mre.toml, against release 1.2's views: **SIGNOFF PASS**, with
-all its project steps passing.
+Release 1.3.1 is run 29 (runs/29_release.rst): `make signoff` in a
+fresh clone of commit b20ff3a, beside the locked limits, in one go, with
+HOME unset, alone on the machine, in 4 h 47 min. It built release 1.2's
+base again (netlist and GDS checksums equal to 1.2's), made the
+root_mismatch change on five of its spares in metal only (netlist and
+GDS checksums equal to release 1.3's), and judged both databases side
+by side. The base with signoff/mre.toml against its views in
+views_base/ and the change with signoff/mre_root_mismatch.toml against
+its views in views/ both ended in **SIGNOFF PASS**, with rebuilt,
+frozen (for the change) and record passing, and all 14 project steps
+passed, the IR cases after the signoff runs. Run 29's own views equal
+the kept ones in every file.
 
-The block is signed off as release 1.3. The figures below are run 27's
-(Rennes-MRE release notes, section 1), on the patched RTL and its
-bench. Each release stays buildable from its commit, which a clone of
-main holds (tags do not travel with it): release 1.0 is commit 10d8f68,
-1.1 is 3a8874a, 1.2 is 4644352 and 1.3 is f0cca44. `git checkout 4644352`, then
-`make signoff`, rebuilds release 1.2; `make signoff` at release 1.3's
-commit rebuilds 1.2's base and makes the change on it.
+Release 1.3.1 changes no design file and no layout: the view script
+now writes every list of the views in a fixed order, the base has kept
+views of its own, and `make signoff` judges the base as well as the
+change (Rennes-MRE release notes, section 1). The block is signed off
+as release 1.3.1. The figures below are run 29's, on the patched RTL
+and its bench, and equal release 1.3's. Each release stays buildable
+from its commit, which a clone of main holds (tags do not travel with
+it): release 1.0 is commit 10d8f68, 1.1 is 3a8874a, 1.2 is 4644352, 1.3
+is f0cca44, and 1.3.1 is the commit tagged v1.3.1, which adds its
+release notes to run 29's views (b2930ef). `git checkout 4644352`, then
+`make signoff`, rebuilds release 1.2; `make signoff` at a later
+release's commit rebuilds 1.2's base, makes the change on it and
+judges what that commit judges.
 
-| Target | Limit | Result (run 27) | Source |
+| Target | Limit | Result (run 29) | Source |
 |---|---|---|---|
+| Release run | `make signoff` in one go, base and change judged, under 5.5 h | 4 h 47 min; both SIGNOFF PASS, 14 of 14 project steps | make signoff |
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
 | Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,969 in the patched reference (90,189 buffers and ties aside); 109,228 routed (97,549 logic, 5,696 hold, 3,908 clock, 2,075 spare of which 5 used) | signoff size; final checks |
@@ -122,23 +125,25 @@ Closed:
   configuration signoff/mre_root_mismatch.toml. Run 26 tried it on a
   rebuilt base; run 27 is its release run (`make signoff` in one go, 3 h
   51 min) with cells_added 0, 67 nets routed with no marker, frozen
-  passing, and `signoff run --release` ending in SIGNOFF PASS. Its views
-  are kept in views/, and runs/signoff.csv holds its figures, which
-  equal run 26's.
+  passing, and `signoff run --release` ending in SIGNOFF PASS.
+  runs/signoff.csv holds its figures, which equal run 26's.
+* Release 1.3.1, the release run of 1.3 in one go (run 29). The view
+  script writes every list of the models, the abstract and the CSV
+  views in a fixed order (integration notes, section 10), with a case
+  in `make check-views` and CI that caught all 22 mutants of the order
+  script tried once. Two databases of one layout whose models from the
+  old script differ in arc order (runs 26 and 27) give equal views with
+  the new one, and rebuilt passes between them
+  (runs/29_order_proof.txt). The base's views are kept in views_base/
+  and the change's in views/, both equal to run 29's own.
 
 Open:
 
-* `make signoff` of run 27 did not end with every step passing. Its
-  signoff run failed rebuilt: the three Liberty models list trst_n's
-  two setup arcs in the other order than run 26's kept views, with equal
-  values. The view script does not write arcs in a fixed order, so a
-  rebuild of equal views can fail rebuilt on order alone. Its project
-  checks failed on the first IR case, which reads the signoff run's
-  power table and ran beside that run before the table existed. The IR
-  cases now run after the signoff run (`make ir-cases`) and passed on
-  run 27's database, but `make signoff` has not run in one go with that
-  order: run 28 was stopped in its global route, to keep memory for the
-  release check.
+* The view order script keeps Liberty attribute lines and the lines of
+  a LEF pin outside its ports without reading them, does not sort
+  several ports of one pin, orders only the first macro of a LEF, and
+  keeps the writer's table template numbers. None of these changes this
+  layout's views (one port for each pin, one template).
 * Margins stay thin: setup +5.0 ps, hold +1.7 ps at FF. The ECO stage's
   incremental route costs fast-corner hold on rerouted clock nets
   (run 27: -9.8 ps before the Vt step, +1.6 ps after it on the base).
@@ -164,21 +169,19 @@ Open:
   walk ending two cycles after an uncorrectable read, a reset in the
   middle of a walk) were confirmed once with a probe; the bench checks
   the counters only.
-* `make signoff` does not judge the base with signoff/mre.toml, as the
-  plan of release 1.3 asked; it checks the base's netlist and GDS
-  against release 1.2's checksums. `make signoff-base` judges it in
-  folders of its own against release 1.2's views from the history, and
-  passed on run 27's base when run after it.
+* The tally of steps in `make signoff` and `make signoff-judged` is
+  written twice (the duplicates tool's D1, same shape, boilerplate).
 * Mutant survivors that no port check can reach are listed with their
   reasons in the verification plan.
 
-`make signoff` took 3 h 51 min for run 27 on this machine (15 cores),
-alone: 2 h 41 min to the base's ECO database (global route 40 min,
-detailed route 42 min on 14 threads, ECO stage 52 min with a 30.5 min
-incremental route), 3 min for the base check and the change's
-synthesis, 11 min for the metal-only change, then the views, the
-signoff run on 8 jobs (about 38 min) and the project's steps (56 min
-in all).
+`make signoff` took 4 h 47 min for run 29 on this machine (15 cores),
+alone: 3 h 02 min to the base's ECO database (global route 39 min,
+detailed route 48 min on 14 threads, ECO stage 67 min with a 39.8 min
+incremental route), 4 min for the base check and the change's
+synthesis, 21 min for the metal-only change with its GDS, then 80 min
+for the two judgements side by side (views, signoff runs on 6 jobs each
+of about 52 min, and the project steps). Run 27's base took 2 h 41 min
+with the same results.
 
 ## Tools
 
@@ -217,11 +220,11 @@ Other targets:
 | `make spare-check`, `spare-picture` | The spare check and its failing cases on the final database, and the picture of the spare modules |
 | `make clock-slew` | Register clock pin slew after the tree, slow corner, placement parasitics |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and bumps into build/views, with a manifest of checksums; `VIEWS_FROM=` another run's results folder, `RUN=` its name |
-| `make views-keep` | Copies the small views and the manifest into views/ for a commit |
-| `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, and their failing cases |
+| `make views-keep` | Copies the small views and the manifest into views/ for a commit (`KEEP_TO=views_base VIEWS=build/views_base` for the base's) |
+| `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, the fixed order of every view, and their failing cases |
 | `make routed-picture` | Picture of the routed GDS |
-| `make signoff` | Builds the base (variant `eco`, as release 1.2) where it is missing, checks its netlist and GDS against release 1.2, makes the change `CHANGE` (root_mismatch) in a copy and on the base's spares, then its views, `signoff run` with signoff/mre_root_mismatch.toml beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power with its cases (`make ir-cases`) and the view checks |
-| `make signoff-base` | The same judgement of the base alone with signoff/mre.toml, in folders of its own (build/views_base, build/signoff/mre), its views against release 1.2's from commit 4644352 |
+| `make signoff` | Builds the base (variant `eco`, as release 1.2) where it is missing, checks its netlist and GDS against release 1.2, makes the change `CHANGE` (root_mismatch) in a copy and on the base's spares, then judges the base (`make signoff-base`) and the change side by side, each with its views, `signoff run` on 6 jobs beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power with its cases (`make ir-cases`) and the view checks |
+| `make signoff-base` | The judgement of the base alone with signoff/mre.toml, in folders of its own (build/views_base, build/signoff/mre), its views against views_base/ |
 | `make change-copy`, `change-bench`, `change-bench-released` | The change's patched copy under build/eco/CHANGE with its cases made from the patched model; its lock, design and bench checks; its bench on the released RTL, which must fail |
 | `make change-synth`, `change-base-check`, `change-edit-check`, `change-metal` | The flow's synthesis of the patched RTL and the equivalence reference; the base's checksums against the release; the edit file and the spare check without a route; the metal-only ECO of the edit file |
 | `make project-checks` | Scan flush, reset X check on RTL and netlist, TAP and BIST on the netlist, and their failing cases |
@@ -241,5 +244,6 @@ Other targets:
 | signoff/ | Locked limits, sign-off configuration and open items |
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
-| views/ | Kept hand-off views and their manifest, from run 27 (release 1.3) |
+| views/ | Kept hand-off views of the change and their manifest, from run 29 (release 1.3.1) |
+| views_base/ | Kept hand-off views of the base and their manifest, from run 29 |
 | eco/ | Functional changes after release (patches, edit file, changed registers, base checksums, design JSON) and the scripts that apply them, and the trial edit files of release 1.2 |
