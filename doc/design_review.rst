@@ -687,8 +687,9 @@ plan.
        1.2's), are kept in views_base/ as the base's own reference, and
        ``make signoff`` judges the base with signoff/mre.toml beside
        the change.
-     - Run 29, the release run of 1.3.1: both judgements; the base's
-       views against 1.2's in runs/29_order_proof.txt, section 5
+     - Run 29, the release run of 1.3.1: both judgements and both
+       release checks; the base's views against 1.2's in
+       runs/29_order_proof.txt, section 5
    * - R32
      - Views kept again with ``make views`` and ``make views-keep``
        drop the IR report and its drop map, which only ``make

@@ -155,10 +155,19 @@ files of both equal those of both releases.
 1.5 Release checks
 ------------------
 
-The release checks of section 2 and of release 1.2 on run 29's databases,
-``signoff run signoff/mre_root_mismatch.toml --release`` and ``signoff
-run signoff/mre.toml --release`` at commit b2930ef, had not ended when
-this section was written.
+With run 29's views, manifests, record and pending list committed
+(commit b2930ef), both configurations were run with ``--release`` on
+run 29's databases, in the run's clone checked out at that commit, side
+by side on 4 jobs each (runs/29_release_check.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS mre_root_mismatch: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, levels, faults
+
+rebuilt, record and goals passed in both, and frozen in the change's.
+The change's check took 66 min and the base's 63 min, beside ``.ci/run``
+of the same commit, which passed all six steps in 27 min.
 
 1.6 Listed misses and open items
 --------------------------------

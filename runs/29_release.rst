@@ -164,10 +164,24 @@ order gave equal views on a third pair of databases of one layout.
 
 ``signoff run signoff/mre_root_mismatch.toml --release -j 4 --out
 build/signoff/release_131`` and ``signoff run signoff/mre.toml --release
--j 4 --out build/signoff/release_131_base`` were started on run 29's
-databases at 20:19, in the clone checked out at commit b2930ef, beside
-``.ci/run`` of the same commit. They had not ended when this record was
-written.
+-j 4 --out build/signoff/release_131_base`` ran on run 29's
+databases from 20:19, in the clone checked out at commit b2930ef (run
+29's views, manifests, record and pending list), beside ``.ci/run`` of
+the same commit (runs/29_release_check.txt):
+
+.. code-block:: text
+
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  frozen       5 of 5 items passed, 454 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mre_root_mismatch: 31 passed; not applicable: antenna, levels, faults
+   PASS  rebuilt      11 of 11 items passed, 2 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mre: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The change's check ended at 21:25 and the base's at 21:22. ``.ci/run``
+in a fresh clone of b2930ef with an empty HOME passed 6 of 6 steps from
+20:19 to 20:46.
 
 8. Not run or open
 ==================

@@ -43,7 +43,10 @@ views_base/ and the change with signoff/mre_root_mismatch.toml against
 its views in views/ both ended in **SIGNOFF PASS**, with rebuilt,
 frozen (for the change) and record passing, and all 14 project steps
 passed, the IR cases after the signoff runs. Run 29's own views equal
-the kept ones in every file.
+the kept ones in every file. With those views, manifests, record and
+pending list committed (b2930ef), `signoff run --release` on run 29's
+databases ended in **SIGNOFF PASS** for both configurations
+(runs/29_release_check.txt).
 
 Release 1.3.1 changes no design file and no layout: the view script
 now writes every list of the views in a fixed order, the base has kept
@@ -203,9 +206,9 @@ its patched copy and its bench on the released RTL (which must fail),
 the flow through global placement with the macro, supply and
 floorplan checks, `signoff run --early` on the placed database and the
 check cases, and ends with a line counting passed and failed steps.
-`.ci/run` with an empty HOME, in a fresh clone of commit f0cca44
-(release 1.3), passed all six steps in 22 minutes on this machine,
-alone. `.ci/run` installs pytest if needed and calls it.
+`.ci/run` with an empty HOME, in a fresh clone of commit b2930ef
+(run 29's views of release 1.3.1), passed all six steps in 27 minutes
+on this machine, beside the two release checks. `.ci/run` installs pytest if needed and calls it.
 
 Other targets:
 
