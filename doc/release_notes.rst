@@ -20,8 +20,8 @@ judged with signoff/mre.toml and the change judged with
 signoff/mre_root_mismatch.toml both ended in SIGNOFF PASS, rebuilt and
 frozen passing, and every project step passed, the IR cases after the
 signoff run. The run took 4 h 47 min, under the 5.5 h bound. Release
-1.3.1 is the commit tagged v1.3.1, which adds this section to run 29's
-views and record (commit b2930ef).
+1.3.1 is commit b791cfd (tagged v1.3.1), which adds this section to run
+29's views and record (commit b2930ef).
 
 1.1 Changes and their reasons
 -----------------------------

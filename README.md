@@ -56,8 +56,8 @@ as release 1.3.1. The figures below are run 29's, on the patched RTL
 and its bench, and equal release 1.3's. Each release stays buildable
 from its commit, which a clone of main holds (tags do not travel with
 it): release 1.0 is commit 10d8f68, 1.1 is 3a8874a, 1.2 is 4644352, 1.3
-is f0cca44, and 1.3.1 is the commit tagged v1.3.1, which adds its
-release notes to run 29's views (b2930ef). `git checkout 4644352`, then
+is f0cca44, and 1.3.1 is b791cfd (tagged v1.3.1), which adds its
+release notes and release checks to run 29's views (b2930ef). `git checkout 4644352`, then
 `make signoff`, rebuilds release 1.2; `make signoff` at a later
 release's commit rebuilds 1.2's base, makes the change on it and
 judges what that commit judges.
