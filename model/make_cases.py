@@ -744,6 +744,46 @@ def run_resets():
         case.reset(low=8, ready_high=True)
         case.op(OP_WAIT_INIT, 0, 2000)
     case.check()
+
+    # Core resets after and during walks with an uncorrectable node read.
+    # The walker's bit for such a read has no reset, so the clean walk on a
+    # stale count (group 7) after each reset must still be counted.
+    case.mark(5)
+    error_tree(case, 6, 620, [(6, [27, 44])])
+    load_tree(case, 7, balanced_tree([610, 611, 612], [Leg(210 + i, 10 + i, 0) for i in range(3)]), 610, 5)
+    leaf = m.secded_encode(m.node_word(port=221, template=21)) ^ (1 << 27) ^ (1 << 44)
+    case.config([write(m.TABLE_NODE, 630, m.node_word(left=631, right=632, left_fanout=1, right_fanout=2,
+                                                      port=220, template=20)),
+                 write(m.TABLE_NODE_RAW, 631, leaf),
+                 write(m.TABLE_NODE, 632, m.node_word(left=633, left_fanout=1, port=222, template=22)),
+                 write(m.TABLE_NODE, 633, m.node_word(left=632, left_fanout=1, port=223, template=23))])
+    stale = [write(m.TABLE_ROOT, 7, m.root_word(610, 5))]
+
+    # After the walk has ended
+    case.send(ipv4(rng, 64), group=6)
+    case.drain()
+    case.check()
+    case.reset(low=8)
+    case.op(OP_WAIT_INIT, 0, 2000)
+    case.check()
+    case.config(stale)
+    case.send(ipv4(rng, 64), group=7)
+    case.drain()
+    case.check()
+
+    # During a walk. Group 8 reads its bad leaf second, and with egr_ready
+    # low its walk holds on full cursors long before the leg limit.
+    case.config([write(m.TABLE_ROOT, 8, m.root_word(630, 7))])
+    case.ready(READY_LOW)
+    case.send(ipv4(rng, 64), group=8)
+    case.idle(300)
+    case.reset(low=8, ready_high=True)
+    case.op(OP_WAIT_INIT, 0, 2000)
+    case.check()
+    case.config(stale)
+    case.send(ipv4(rng, 64), group=7)
+    case.drain()
+    case.check()
     return case
 
 
@@ -762,6 +802,17 @@ def error_tree(case, group, first, flips, legs_field=7):
         commands.append(write(m.TABLE_NODE_RAW, first + node, word))
     case.config(commands, settle=0)
     return [first + node for node, _ in flips]
+
+
+def pair_sequence(items):
+    """The items in an order that has every ordered pair, repeats included, side by side once."""
+    order = []
+    for first in range(len(items)):
+        order.append(first)
+        for second in range(first + 1, len(items)):
+            order += [first, second]
+    order.append(0)
+    return [items[i] for i in order]
 
 
 def run_walk():
@@ -829,9 +880,60 @@ def run_walk():
     case.drain()
     case.check()
 
+    # One walk per check. Groups 21 and 22 fail on their last node (node 6,
+    # and the root), so on an idle block their walks end two cycles after
+    # the failed check, the earliest that the replay allows. Groups 23 and
+    # 36 (a corrected node, and exactly 64 legs) end cleanly on a stale count.
+    case.mark(3)
+    case.ready(READY_HIGH)
+    error_tree(case, 21, 188, [(6, [27, 44])])
+    error_tree(case, 22, 196, [(0, [3, 48])])
+    error_tree(case, 23, 204, [(2, [20])], legs_field=5)
+    case.config([write(m.TABLE_ROOT, 36, m.root_word(600, 63))], settle=0)
+    case.idle(32)
+    for group in (21, 31, 18, 32, 30, 31, 22, 23, 33, 36, 32):
+        case.send(ipv4(rng, rng.randrange(64, 300)), group=group)
+        case.drain()
+        case.check()
+
+    # Two walks back to back, the second starting as the first ends
+    case.mark(4)
+    for pair in ((21, 31), (18, 32), (22, 31), (30, 32), (33, 31), (31, 21), (32, 30), (23, 22)):
+        for group in pair:
+            case.send(ipv4(rng, 64), group=group)
+        case.drain()
+        case.check()
+
+    # Every ordered pair of these walks back to back in one burst
+    case.mark(5)
+    case.ready(READY_RANDOM, 200)
+    for group in pair_sequence([21, 18, 22, 31, 32, 23, 30, 33]):
+        case.send(ipv4(rng, 64), group=group)
+    case.drain()
+    case.check()
+
+    # A bad left leaf under roots 220 and 222 sends each walk on from its
+    # right child into the loop (group 24, 64 legs) or the chain (group 25,
+    # a stack overflow after 9 legs). Group 31 follows each on a stale count.
+    case.mark(6)
+    case.ready(READY_HIGH)
+    commands = []
+    for group, root, right, port in ((24, 220, 300, 52), (25, 222, 400, 54)):
+        leaf = m.secded_encode(m.node_word(port=port + 1, template=port - 40)) ^ (1 << 27) ^ (1 << 44)
+        commands += [write(m.TABLE_NODE, root, m.node_word(left=root + 1, right=right, left_fanout=1,
+                                                           right_fanout=2, port=port, template=port - 41)),
+                     write(m.TABLE_NODE_RAW, root + 1, leaf),
+                     write(m.TABLE_ROOT, group, m.root_word(root, 7))]
+    case.config(commands)
+    for group in (24, 31, 25, 31):
+        case.send(ipv4(rng, rng.randrange(64, 300)), group=group)
+        case.drain()
+        case.check()
+
     # The run is given +regfile_fault, so the March test must fail both
     # register files (descriptor and packet state) and nothing else.
-    case.mark(3)
+    case.mark(7)
+    case.ready(READY_HIGH)
     case.allow_init(True)
     case.tap_ir(TAP_BIST_CTRL)
     case.tap_dr(1, 1)

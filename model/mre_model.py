@@ -499,7 +499,11 @@ class Model:
         deltas["legs_issued"] = len(legs)
         deltas["walks_ended"] = 1
         deltas["walk_errors"] = int(error)
-        deltas["root_mismatch"] = int(len(legs) != expected)
+
+        # A walk that the block cut short is already counted in walk_errors
+        # or ecc_uncorrectable, so only a clean walk can show a stale root.
+        cut_short = error or deltas["ecc_uncorrectable"] > 0
+        deltas["root_mismatch"] = int(not cut_short and len(legs) != expected)
         return legs, deltas
 
     def build_copy(self, packet_bytes, length, leg):

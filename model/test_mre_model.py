@@ -361,7 +361,7 @@ def test_walk_leg_limit_and_loop():
     legs, deltas = model.walk(0)
     assert len(legs) == 64
     assert deltas["walk_errors"] == 1
-    assert deltas["root_mismatch"] == 1
+    assert deltas["root_mismatch"] == 0
 
 
 def test_walk_exactly_64_legs_is_clean():
@@ -384,6 +384,7 @@ def test_walk_stack_overflow():
     legs, deltas = model.walk(0)
     assert [leg.node for leg in legs] == [200 + i for i in range(8)]
     assert deltas["walk_errors"] == 1
+    assert deltas["root_mismatch"] == 0
 
 
 def test_walk_single_error_restores_stack():
@@ -408,11 +409,164 @@ def test_walk_double_error_drops_subtree():
     legs, deltas = model.walk(0)
     assert [leg.node for leg in legs] == [0, 4, 5, 6]
     assert deltas["ecc_uncorrectable"] == 1
-    assert deltas["root_mismatch"] == 1
+    assert deltas["root_mismatch"] == 0
     model.nodes[1] ^= 0b11
     model.nodes[0] ^= 0b11 << 30
     legs, deltas = model.walk(0)
     assert legs == []
+
+
+# -----------------------------------------------------------------------------
+# Root leg count
+# -----------------------------------------------------------------------------
+
+def seven_node_group(model, group, first, legs_field, flips=()):
+    """Balanced tree of seven nodes, walked as first to first + 6, with raw bit flips."""
+    root = balanced(model, first, 7)
+    model.write_entry(m.TABLE_ROOT, group, m.root_word(root, legs_field))
+    for node, bits in flips:
+        for bit in bits:
+            model.nodes[first + node] ^= 1 << bit
+
+
+def mismatch_groups(model):
+    """Groups named by the outcome of their walk."""
+    seven_node_group(model, 1, 0, 5)
+    seven_node_group(model, 2, 10, 9)
+    seven_node_group(model, 3, 20, 7, flips=[(6, [27, 44])])
+    seven_node_group(model, 4, 30, 7, flips=[(0, [3, 48])])
+    seven_node_group(model, 5, 40, 5, flips=[(2, [20])])
+    seven_node_group(model, 6, 50, 7)
+    model.write_entry(m.TABLE_NODE, 60, m.node_word(left=61, left_fanout=1))
+    model.write_entry(m.TABLE_NODE, 61, m.node_word(left=60, left_fanout=1))
+    model.write_entry(m.TABLE_ROOT, 7, m.root_word(60, 2))
+    for i in range(9):
+        model.write_entry(m.TABLE_NODE, 70 + i, m.node_word(left=71 + i, right=90 + i,
+                                                            left_fanout=1, right_fanout=1))
+        model.write_entry(m.TABLE_NODE, 90 + i, m.node_word())
+    model.write_entry(m.TABLE_ROOT, 8, m.root_word(70, 19))
+
+    # Roots whose bad left leaf sends the walk on into the loop or the chain
+    for group, root, right in ((9, 100, 60), (10, 102, 70)):
+        model.write_entry(m.TABLE_NODE, root, m.node_word(left=root + 1, right=right,
+                                                          left_fanout=1, right_fanout=1))
+        model.write_entry(m.TABLE_NODE, root + 1, m.node_word(port=group))
+        model.nodes[root + 1] ^= (1 << 27) | (1 << 44)
+        model.write_entry(m.TABLE_ROOT, group, m.root_word(root, 7))
+    return {"fewer": 1, "more": 2, "last_node": 3, "root_node": 4, "corrected": 5,
+            "clean": 6, "leg_limit": 7, "overflow": 8, "bad_leaf_leg_limit": 9,
+            "bad_leaf_overflow": 10}
+
+
+MISMATCH_VERDICT = {"fewer": 1, "more": 1, "corrected": 1, "last_node": 0, "root_node": 0,
+                    "clean": 0, "leg_limit": 0, "overflow": 0, "bad_leaf_leg_limit": 0,
+                    "bad_leaf_overflow": 0}
+
+
+def test_root_mismatch_clean_walk_with_stale_count():
+    model = m.Model()
+    groups = mismatch_groups(model)
+    for name in ("fewer", "more", "corrected"):
+        legs, deltas = model.walk(groups[name])
+        assert len(legs) == 7
+        assert deltas["walk_errors"] == 0 and deltas["ecc_uncorrectable"] == 0
+        assert deltas["root_mismatch"] == 1
+    _, deltas = model.walk(groups["corrected"])
+    assert deltas["ecc_corrected"] == 1
+    _, deltas = model.walk(groups["clean"])
+    assert deltas["root_mismatch"] == 0
+
+
+def test_root_mismatch_not_counted_after_leg_limit_or_overflow():
+    model = m.Model()
+    groups = mismatch_groups(model)
+    legs, deltas = model.walk(groups["leg_limit"])
+    assert len(legs) == 64 and deltas["walk_errors"] == 1
+    assert deltas["root_mismatch"] == 0
+    legs, deltas = model.walk(groups["overflow"])
+    assert len(legs) == 8 and deltas["walk_errors"] == 1
+    assert deltas["root_mismatch"] == 0
+
+
+def test_root_mismatch_not_counted_after_uncorrectable_last_node():
+    model = m.Model()
+    groups = mismatch_groups(model)
+    legs, deltas = model.walk(groups["last_node"])
+    assert [leg.node for leg in legs] == [20, 21, 22, 23, 24, 25]
+    assert deltas["ecc_uncorrectable"] == 1 and deltas["walk_errors"] == 0
+    assert deltas["root_mismatch"] == 0
+    legs, deltas = model.walk(groups["root_node"])
+    assert legs == []
+    assert deltas["ecc_uncorrectable"] == 1
+    assert deltas["root_mismatch"] == 0
+
+
+def test_root_mismatch_not_counted_after_uncorrectable_and_walk_error():
+    model = m.Model()
+    groups = mismatch_groups(model)
+    legs, deltas = model.walk(groups["bad_leaf_leg_limit"])
+    assert [leg.node for leg in legs] == [100] + [60, 61] * 31 + [60]
+    assert deltas["ecc_uncorrectable"] == 1 and deltas["walk_errors"] == 1
+    assert deltas["root_mismatch"] == 0
+    legs, deltas = model.walk(groups["bad_leaf_overflow"])
+    assert [leg.node for leg in legs] == [102] + list(range(70, 78))
+    assert deltas["ecc_uncorrectable"] == 1 and deltas["walk_errors"] == 1
+    assert deltas["root_mismatch"] == 0
+
+
+@pytest.mark.parametrize("name", ["last_node", "root_node", "bad_leaf_leg_limit"])
+def test_root_mismatch_counted_after_core_reset(name):
+    model = m.Model()
+    groups = mismatch_groups(model)
+    roots = list(model.roots)
+    before = send(model, ipv4_packet(64), groups[name])
+    assert before.deltas["ecc_uncorrectable"] == 1 and before.deltas["root_mismatch"] == 0
+
+    model.core_reset()
+    assert not any(model.counters)
+    assert model.roots == [0] * 256
+
+    model.write_entry(m.TABLE_ROOT, groups["fewer"], roots[groups["fewer"]])
+    after = send(model, ipv4_packet(64), groups["fewer"])
+    assert after.deltas["root_mismatch"] == 1 and after.deltas["ecc_uncorrectable"] == 0
+    assert model.counters[m.COUNTER_INDEX["root_mismatch"]] == 1
+    assert model.counters[m.COUNTER_INDEX["ecc_uncorrectable"]] == 0
+    assert model.counters[m.COUNTER_INDEX["walks_ended"]] == 1
+
+
+def test_root_mismatch_exactly_64_legs_with_stale_count():
+    model = m.Model()
+    root = balanced(model, 100, 64)
+    model.write_entry(m.TABLE_ROOT, 0, m.root_word(root, 63))
+    legs, deltas = model.walk(0)
+    assert len(legs) == 64 and deltas["walk_errors"] == 0
+    assert deltas["root_mismatch"] == 1
+
+
+def test_root_mismatch_next_walk_is_judged_alone():
+    model = m.Model()
+    groups = mismatch_groups(model)
+    first = send(model, ipv4_packet(64), groups["last_node"])
+    second = send(model, ipv4_packet(64), groups["fewer"])
+    assert first.deltas["root_mismatch"] == 0 and first.deltas["ecc_uncorrectable"] == 1
+    assert second.deltas["root_mismatch"] == 1 and second.deltas["ecc_uncorrectable"] == 0
+    assert model.counters[m.COUNTER_INDEX["root_mismatch"]] == 1
+
+
+@pytest.mark.parametrize("seed", range(4))
+def test_root_mismatch_walks_in_a_row(seed):
+    generator = random.Random(seed)
+    model = m.Model()
+    groups = mismatch_groups(model)
+    names = list(MISMATCH_VERDICT) * 3
+    generator.shuffle(names)
+    packets = [send(model, ipv4_packet(64), groups[name]) for name in names]
+    for name, packet in zip(names, packets):
+        assert packet.deltas["root_mismatch"] == MISMATCH_VERDICT[name], name
+    assert model.counters[m.COUNTER_INDEX["root_mismatch"]] == sum(MISMATCH_VERDICT[n] for n in names)
+    assert model.counters[m.COUNTER_INDEX["walk_errors"]] == 12
+    assert model.counters[m.COUNTER_INDEX["ecc_uncorrectable"]] == 12
+    assert model.counters[m.COUNTER_INDEX["walks_ended"]] == len(names)
 
 
 # -----------------------------------------------------------------------------
@@ -538,3 +692,4 @@ def test_walk_matches_preorder(seed):
         assert deltas["root_mismatch"] == 0
     else:
         assert [leg.node for leg in legs] == preorder(model, nodes[0])[:len(legs)]
+        assert deltas["root_mismatch"] == 0
