@@ -33,6 +33,10 @@ module mre_mbist (
     // the input register here), with one cycle of margin.
     localparam int FINISH_CYCLES = 6;
 
+    // Cycles in a row with the request seen low before the first request
+    // after a core reset can be taken as new
+    localparam int LOW_CYCLES = 4;
+
     // -------------------------------------------------------------------------
     // Inputs
     // -------------------------------------------------------------------------
@@ -142,7 +146,10 @@ module mre_mbist (
     assign bist_drain = state == DRAIN;
 
     // A request still high after a core reset is not taken as new, so the
-    // core first waits in WAIT_LOW for the TAP to withdraw it.
+    // core first waits in WAIT_LOW for the TAP to withdraw it. The request
+    // must be seen low for four cycles in a row, longer than the
+    // synchronizer takes, so that a request raised just before the reset
+    // ended and still inside the synchronizer is also held.
     //
     // The result has no reset, so that a core reset during ANSWER cannot
     // change it while the TAP may still be sampling it. It is cleared when
@@ -163,7 +170,9 @@ module mre_mbist (
 
             case (state)
                 WAIT_LOW: begin
-                    if (!request_seen)
+                    if (request_seen)
+                        count <= 4'd0;
+                    else if (count == 4'(LOW_CYCLES - 1))
                         state <= IDLE;
                 end
 

@@ -120,7 +120,11 @@ module mre_tap (
         .data_out (acknowledge_seen)
     );
 
-    assign control_update = state == UPDATE_DR && instruction == BIST_CTRL;
+    // BIST_CTRL is loaded on the tck edge that enters Update-DR, so that a
+    // request or cancel reaches the core in Update-DR itself and never waits
+    // in the TAP for a later tck edge, which may come only after a core reset
+    // or never while tck is stopped.
+    assign control_update = next_state == UPDATE_DR && instruction == BIST_CTRL;
     assign result_taken   = bist_request && acknowledge_seen;
 
     // A request is raised only while the acknowledge is seen low, which after
@@ -141,7 +145,7 @@ module mre_tap (
 
             if (result_taken || (control_update && !data_shift[0]))
                 bist_request <= 1'b0;
-            else if (bist_pending && !acknowledge_seen)
+            else if ((bist_pending || control_update) && !acknowledge_seen)
                 bist_request <= 1'b1;
         end
     end
