@@ -25,9 +25,9 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD   = openroad -no_splash -exit -threads 8
 
-.PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-change ci-flow ci-early ci-cases \
+.PHONY: all synth floorplan place cts route final eco ci ci-model ci-signoff ci-flow ci-early ci-cases \
         check-names check-layout pins bumps \
-        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-base signoff-change signoff-judged signoff-run final-checks ir-report clean
+        early-ir clock-slew congestion picture spare-picture routed-picture eco-picture views views-keep signoff signoff-judged signoff-run final-checks ir-report clean
 
 all: final
 
@@ -182,91 +182,10 @@ eco-picture:
 	  -rd after=$(RESULTS)/6_final.gds -rd window=$(WINDOW) -rd image=$(CURDIR)/runs/metal_eco_$(VARIANT).png
 
 # =============================================================================
-# Functional change on the spares of the released base
-# =============================================================================
-
-# A change after release leaves rtl/, model/, tb/, tests/cases/ and the flow
-# scripts as released, so that make still builds the released base. Its
-# patches in eco/CHANGE/ are applied to a copy under build/eco/CHANGE, where
-# the bench's cases are made again from the patched model. The patched RTL
-# is synthesized only as sign-off's equivalence reference; the layout is
-# the base's final database with eco/CHANGE/edits.tcl applied on its spares.
-CHANGE        ?= root_mismatch
-CHANGE_COPY    = build/eco/$(CHANGE)
-CHANGE_SYNTH   = $(CHANGE)_synth
-CHANGE_RTL     = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-                   eco/$(CHANGE)/design.json)
-CHANGE_EDITED  = $(CURDIR)/$(CHANGE_COPY)/edited.odb
-CHANGE_JOBS   ?= 8
-
-.PHONY: change-copy change-synth change-base-check change-edit-check change-metal change-bench change-bench-released
-
-change-copy:
-	rm -rf $(CHANGE_COPY)
-	mkdir -p $(CHANGE_COPY)/tests/cases
-	cp -r rtl model tb $(CHANGE_COPY)
-	for patch in eco/$(CHANGE)/*.patch; do \
-	  patch -p1 -s --no-backup-if-mismatch -d $(CHANGE_COPY) < $$patch || exit 1; \
-	done
-	cd $(CHANGE_COPY) && $(PYTHON) model/make_cases.py > make_cases.log
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(CHANGE_COPY)/model
-
-# The change's design and bench checks on the patched copy
-change-bench: change-copy
-	signoff run signoff/mre_$(CHANGE).toml --only lock,design,bench -j $(CHANGE_JOBS) --out build/signoff/change-bench
-
-# The patched bench on the released RTL, which passes when the bench fails
-# there: the change's tests see the released behaviour
-change-bench-released: change-copy
-	cp rtl/*.sv $(CHANGE_COPY)/rtl/
-	signoff run signoff/mre_$(CHANGE).toml --only bench -j $(CHANGE_JOBS) --out build/signoff/change-released \
-	  > build/signoff/change-released.txt 2>&1 || true
-	$(MAKE) --no-print-directory change-copy > /dev/null
-	@if grep -q '^SIGNOFF FAIL' build/signoff/change-released.txt && \
-	    grep -q 'fail run/test=.*: BENCH FAIL' build/signoff/change-released.txt; then \
-	  grep -m 3 'fail run/test=' build/signoff/change-released.txt; \
-	  echo "change-bench-released: the patched bench fails on the released RTL, as it must"; \
-	else \
-	  tail -5 build/signoff/change-released.txt; \
-	  echo "FAIL change-bench-released: no bench run failed on the released RTL"; exit 1; \
-	fi
-
-# The flow's own synthesis of the patched RTL, as variant CHANGE_synth, and
-# the equivalence reference: the base's synthesized netlist with the cones
-# of the registers in eco/CHANGE/registers.txt taken from that synthesis.
-# The whole new synthesis is not the reference, because it maps logic far
-# from the change into other XOR trees, which the equivalence check could
-# not decide (run 26).
-CHANGE_REFERENCE = $(CHANGE_COPY)/mre_synth.v
-
-change-synth: change-copy
-	$(MAKE) --no-print-directory synth VARIANT=$(CHANGE_SYNTH) VERILOG_FILES='$(addprefix $(CURDIR)/,$(CHANGE_RTL))'
-	$(PYTHON) eco/patch_netlist.py --base $(WORK)/results/asap7/mre/base/1_2_yosys.v \
-	  --patched $(WORK)/results/asap7/mre/$(CHANGE_SYNTH)/1_2_yosys.v \
-	  --registers eco/$(CHANGE)/registers.txt --out $(CHANGE_REFERENCE)
-
-# The base that the change starts from must be the released one: its final
-# netlist and GDS (dates zeroed) against the checksums of mre.v and mre.gds
-# in the release's manifest (views/manifest.toml of release 1.2, commit
-# 4644352), copied into eco/CHANGE/base.sha256
-change-base-check:
-	cd $(WORK)/results/asap7/mre/eco && sha256sum --strict -c $(CURDIR)/eco/$(CHANGE)/base.sha256
-
-# The edit file on a copy of the base, with no route, and the spare check
-# on the result, ahead of the metal-only ECO
-change-edit-check:
-	BASE_ODB=$(WORK)/results/asap7/mre/eco/6_final.odb EDITS=$(CURDIR)/eco/$(CHANGE)/edits.tcl \
-	  EDITED_ODB=$(CHANGE_EDITED) openroad -no_splash -exit -threads 2 eco/apply_edits.tcl
-	$(MAKE) --no-print-directory check-spares ODB=$(CHANGE_EDITED) SPARE_WORK=$(CURDIR)/$(CHANGE_COPY)/spares_edited
-
-change-metal: change-base-check change-edit-check
-	$(MAKE) --no-print-directory metal-eco METAL_ECO_FROM=eco VARIANT=$(CHANGE) METAL_ECO_EDITS=eco/$(CHANGE)/edits.tcl
-
-# =============================================================================
 # Continuous integration
 # =============================================================================
 
-CI_STEPS = ci-model ci-signoff ci-change ci-flow ci-early ci-cases
+CI_STEPS = ci-model ci-signoff ci-flow ci-early ci-cases
 CI_ODB   = $(RESULTS)/3_3_place_gp.odb
 
 # Every step runs, and the closing line counts them
@@ -282,12 +201,6 @@ ci:
 
 ci-model:
 	$(PYTHON) -m pytest -q model
-
-# The change's model tests, lock, design and bench on its patched copy, and
-# its bench against the released RTL, where it must fail
-ci-change:
-	$(MAKE) --no-print-directory change-bench
-	$(MAKE) --no-print-directory change-bench-released
 
 ci-signoff:
 	signoff run signoff/mre.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
@@ -396,14 +309,11 @@ RUN          ?=
 VIEW_CORNERS  = SS TT FF
 VIEW_MODES    = func shift capture mbist
 
-# The flow's own result is the variant base, a change's variant comes from
-# make change-metal, and any other variant is the ECO stage's result on the
-# base
+# The flow's own result is the variant base, and any other variant is the
+# ECO stage's result on the base
 $(RESULTS)/6_final.odb:
 	if [ "$(VARIANT)" = base ]; then \
 	  $(MAKE) final; \
-	elif [ "$(VARIANT)" = "$(CHANGE)" ]; then \
-	  echo "$(VARIANT) is made by make change-metal, on the base's final database"; exit 1; \
 	else \
 	  $(MAKE) final VARIANT=base && $(MAKE) eco VARIANT=$(VARIANT) ECO_FROM=base; \
 	fi
@@ -429,10 +339,8 @@ views: $(VIEWS_FROM)/6_final.odb
 	$(PYTHON) flow/scripts/view_order.py order $(VIEWS)/mre_*.lib $(VIEWS)/mre.lef $(VIEWS)/mre_*.csv
 	$(PYTHON) flow/scripts/manifest.py write --views $(VIEWS) --source $(VIEWS_FROM) --run '$(RUN)'
 
-# The small views and the manifest go to views/ for a commit, or those of
-# the base to views_base/ (make views-keep VIEWS=build/views_base
-# KEEP_TO=views_base). The layout, netlist and parasitics stay in the
-# build, named by their checksums.
+# The small views and the manifest go to views/ for a commit. The layout,
+# netlist and parasitics stay in the build, named by their checksums.
 KEEP_TO ?= views
 
 views-keep:
@@ -495,57 +403,14 @@ views-cases: $(PORT_WORK)/block.tsv
 # Sign-off
 # =============================================================================
 
-# Release 1.3 is the change CHANGE on the base of release 1.2. make signoff
-# builds the base, checks its netlist and GDS against release 1.2, makes
-# the change in a copy and on the base's spares (the metal-only route takes
-# 14 threads, so it runs alone), and then judges the two databases side by
-# side: the base with signoff/mre.toml against the base's kept views in
-# views_base/ (make signoff-base), and the change with its own
-# configuration against the views in views/ (make signoff-judged
-# JUDGED=CHANGE). Each judgement is the signoff command's run and then the
-# project's own scripts on the same database, in folders of its own. Both
-# must pass.
-BASE_ODB        = $(WORK)/results/asap7/mre/eco/6_final.odb
-JUDGED_LOGS     = $(CURDIR)/build/signoff/judged
-
-# Each judgement's signoff run takes 6 jobs, so that the two, with the
-# steps beside them, fill the machine's 15 cores and no more
-JUDGED_JOBS     = 6
-
+# make signoff builds the block from its RTL to the ECO stage's routed
+# database and judges it: the signoff command's run and the project's own
+# scripts, then the checks that read that run's output.
 signoff:
-	$(MAKE) $(BASE_ODB) VARIANT=eco
-	$(MAKE) change-base-check
-	$(MAKE) change-synth
-	$(MAKE) change-metal
-	@rm -rf $(JUDGED_LOGS); mkdir -p $(JUDGED_LOGS); \
-	for judged in signoff-base signoff-change; do \
-	  ( $(MAKE) --no-print-directory $$judged SIGNOFF_JOBS=$(JUDGED_JOBS) > $(JUDGED_LOGS)/$$judged.log 2>&1; \
-	    echo $$? > $(JUDGED_LOGS)/$$judged.status ) & \
-	done; \
-	wait; \
-	passed=0; failed=0; \
-	for judged in signoff-base signoff-change; do \
-	  echo "signoff: $$judged"; \
-	  cat $(JUDGED_LOGS)/$$judged.log; \
-	  if [ "$$(cat $(JUDGED_LOGS)/$$judged.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "signoff: $$judged FAILED"; fi; \
-	done; \
-	echo "judgements: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(MAKE) $(WORK)/results/asap7/mre/eco/6_final.odb VARIANT=eco
+	$(MAKE) signoff-judged JUDGED=eco
 
-signoff-change:
-	$(MAKE) signoff-judged JUDGED=$(CHANGE) SIGNOFF_CONFIG=mre_$(CHANGE)
-
-# The base's views are built in build/views_base and compared with
-# views_base/, which the fixed-order view script wrote from a base
-# database of the same layout (netlist and GDS checksums equal release
-# 1.2's).
-signoff-base:
-	$(MAKE) signoff-judged JUDGED=eco SIGNOFF_CONFIG=mre VIEWS=$(CURDIR)/build/views_base \
-	  SIGNOFF_LOGS=$(CURDIR)/build/signoff/steps_base PORT_WORK=$(CURDIR)/build/checks/ports_base \
-	  SPARE_WORK=$(CURDIR)/build/checks/spares_base
-
-# Sign-off judges the ECO stage's result, or a change's
+# Sign-off judges the ECO stage's result unless JUDGED names another variant
 JUDGED ?= eco
 
 # The steps that read nothing from the signoff run go beside it, and the IR
@@ -581,9 +446,8 @@ signoff-judged:
 
 SIGNOFF_JOBS ?= 8
 
-# Only signoff/mre.toml takes the variant; a change's configuration names
-# its own database. SIGNOFF_FLAGS adds options, such as --record for the
-# first run of a new configuration.
+# SIGNOFF_FLAGS adds options, such as --record for the first run of a new
+# configuration. Only signoff/mre.toml takes the variant.
 SIGNOFF_FLAGS ?=
 
 signoff-run:

@@ -13,13 +13,11 @@ patience = 4
 # ECO stage, which make signoff judges, and base the flow's own result
 # before it (signoff run ... -D variant=base). views is the folder of the
 # committed views that rebuilt compares, and built_views that of the views
-# just built: the base's are kept in views_base/ and built in
-# build/views_base (make signoff-base), beside the change's in views/ and
-# build/views.
+# just built.
 [vars]
 variant     = "eco"
-views       = "views_base"
-built_views = "build/views_base"
+views       = "views"
+built_views = "build/views"
 
 [files]
 synth = "build/flow/results/asap7/mre/base/1_2_yosys.v"
