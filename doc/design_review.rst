@@ -222,9 +222,9 @@ verification plan, section 5.
        ing_credit_init, lets beats in flight drain for 16 cycles and
        checks again, and keeps ing_credit_init high until the core
        reset and its sweep.
-     - +test=bist: a beat sent in the drain window is discarded and
-       the request is refused, and ing_credit_init stays high from a
-       completed run to the next core reset.
+     - +test=bist: a beat sent in the drain window is stored as usual
+       and the request is refused, and ing_credit_init stays high from
+       a completed run to the next core reset.
    * - R19
      - Seventeen 1,514-byte packets are in flight with 104 cells free,
        and a packet declared at 6,656 bytes ends after one beat.

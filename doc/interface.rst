@@ -221,7 +221,8 @@ L3 length is at most its MTU is sent as one frame: the new L2 header
 followed by bytes 14 to L - 1 of the packet, unchanged. Its frame
 length is T + L - 14.
 
-A leg whose L3 length exceeds its MTU is handled by class.
+A leg whose L3 length exceeds its MTU is handled by class. The first
+row that matches applies.
 
 .. table:: Oversize legs
 
@@ -283,8 +284,13 @@ beats.
    More than B beats                 Beats after beat B discarded                            long_packets
    Fewer than B beats                Missing bytes read as zero in every copy                short_packets
    Beat outside a packet             Discarded                                               framing_drops
-   First beat while a packet is open The open packet ends with the beats it has (short)      short_packets
+   First beat while a packet is open The open packet ends with the beats it has, and is      short_packets
+                                     short if it has fewer than B
    ================================= ======================================================= ===============
+
+A packet dropped for its length, a configuration packet included,
+counts in length_drops alone. A zero-leg packet with too many or too
+few beats also counts in long_packets or short_packets.
 
 ing_empty is not used. Only the beats received are stored, and a short
 packet's missing cells take no buffer space.
@@ -303,7 +309,8 @@ until the cell has been written.
 
 On an idle block with egr_ready high, the first beat of the first copy
 (egr_valid and egr_sop high) is presented at most 14 cycles after the
-cycle in which the packet's first beat is on the ingress ports.
+cycle in which the packet's first beat is on the ingress ports. The
+limit holds with the packet's beats in consecutive cycles.
 
 The egress bus sends one beat per cycle while frames are ready and
 egr_ready is high, except for one buffer-read cycle per frame for its
@@ -390,9 +397,10 @@ A command occupies 32 bytes.
    ===== ========= ======= ========================================== =========
 
 A write to a read-only table, to an index beyond the table, or to a
-table number above 6 has no effect. A read of an index beyond the table
-returns zero. Reserved bits are written as given and read back as
-stored, except in NODE, where only the 57 data bits are used.
+table number above 6 has no effect. A read of an index beyond the table,
+or of a table number above 6, returns zero. Reserved bits are written
+as given and read back as stored, except in NODE, where only the 57
+data bits are used.
 
 6.2 ROOT
 --------
@@ -524,6 +532,12 @@ reset. Writes are ignored.
    20    root_mismatch       Walk ended cleanly with legs that differ from the root leg count
    ===== =================== ================================================================
 
+ecc_corrected and ecc_uncorrectable count only the reads of the nodes
+that a walk visits. A configuration read of NODE or NODE_RAW returns the
+stored word unchecked, and the read that the walker makes behind the
+64th leg or behind a stack overflow, which the walk does not use, is
+not counted.
+
 walks_ended lets software learn when nodes of a replaced tree are no
 longer read: once it has advanced by the number of packets that were
 stored before the root entry was switched, the old nodes are free.
@@ -549,10 +563,11 @@ egr_eop high, egr_empty zero, egr_cfg high, egr_port zero). Bytes 0 to
 7 repeat the command's bytes 0 to 7, bytes 8 to 23 hold the entry,
 zero-extended, and bytes 24 to 63 are zero. Readback frames leave in
 the order of their commands, between data frames. Up to four responses
-wait for the egress. A read that finds four waiting is executed but its
-response is dropped and counted in readback_drops. A response leaves the
-queue in the cycle in which the egress takes it, and a response that
-completes in that cycle takes its place.
+wait in the readback queue, and up to two more in the egress output and
+skid registers. A read that finds four waiting in the queue is executed
+but its response is dropped and counted in readback_drops. A response
+leaves the queue in the cycle in which the egress takes it, and a
+response that completes in that cycle takes its place.
 
 8. Memory BIST and the TAP
 ==========================
@@ -600,20 +615,22 @@ packet state (5), root (6), nodes 0 to 3 (7 to 10), templates 0 and 1
 A request is refused, without any effect on traffic, when the core is
 not idle: a packet stored or open, or a frame or readback not yet sent.
 Otherwise the block raises ing_credit_init, waits 16 cycles for beats
-in flight, which are stored as usual, and checks again. If a packet arrived
-in that time the request is refused, and credits are returned again as
+in flight, which are stored as usual, and checks again. If the core is
+then not idle, the request is refused, and credits are returned again as
 after a reset. If not, a March C- test (10 operations per word, with
 all-zero and all-one words) runs on all 13 macros at the core clock,
 and done is set with the fail bits. ing_credit_init then stays high
 until the next core reset, because the tables hold test patterns. A
-cancel, or a TAP reset, during a run stops it. The core then also keeps
-ing_credit_init high until its next reset. A cancel during the 16-cycle
+cancel, or a TAP reset, during a run stops it without setting done or
+fail bits. The core then also keeps ing_credit_init high until its next
+reset. A cancel during the 16-cycle
 drain releases ing_credit_init, and the request gets no answer. A new
 request clears the previous result, and a second run without a core
 reset between is allowed. trst_n clears the TAP's copy of the status,
 while a reset by tms withdraws the request and keeps the status. A
-request left high across a core reset is not started again: the TAP
-shows it as busy until it is cancelled.
+request still outstanding at a core reset is not started again: the TAP
+shows it as busy until it is cancelled. A run that completed before the
+reset keeps its done and fail bits.
 
 8.3 Resets
 ----------
@@ -654,6 +671,9 @@ event: after its reset each side waits to see the other's signal low.
                                                  the old entry, one after it the new. Trees are
                                                  therefore changed by building the new tree in free
                                                  nodes and switching the root entry with one write.
+   Configuration write, and a data packet whose  The packet sees the new entry.
+   first beat follows the command's beat on the
+   ingress bus
    Root entry rewritten while packets of the     Each packet uses the root entry read when its walk
    group wait for their walk                     starts.
    Two completions or drops on one reference     Both are counted; the order is free.

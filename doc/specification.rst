@@ -488,31 +488,46 @@ synthesized area.
 6.2 Latency
 -----------
 
-The first ingress beat of a packet reaches the egress ports in 12
-cycles on an idle block, against the specification's limit of 14, as
-scheduled below. The walk uses the root entry read at admission,
-because no root write has come since.
+On an idle block the first beat of the first copy is valid at the
+egress ports 13 cycles after the packet's first ingress beat, against
+the specification's limit of 14. The stages are listed below, with
+cycle 0 the cycle in which that beat is on the ingress ports, as the
+Rennes-MRE interface specification, section 3.7, counts. The walk uses
+the root entry read at admission, because no root write has come since.
+The latency run of the testbench measures 13 cycles for each of its seven
+packets (FIGURE first_copy_latency_cycles).
 
 .. table:: Latency schedule
 
-   ========== =================================================
-   Cycle      Step
-   ========== =================================================
-   0          First beat at the ports
-   1          Root table read, first cell written
-   2          Root node read
-   3          Template read
-   4          First cell read for the header
-   5          Cell data registered near the header builder
-   6 to 7     Length, flags, offset and checksum
-   8          First payload read registered
-   9 to 10    Aligner stages
-   11         Output register, first beat valid in cycle 12
-   ========== =================================================
+   ===== ======================== ===================================================
+   Cycle Unit                     Step
+   ===== ======================== ===================================================
+   0     mre_ingress              First beat at the ingress ports
+   1     mre_ingress, mre_admit   Input register, root table read, first cell
+                                  written to its bank
+   2     mre_admit                Root entry registered, packet pushed into the walk
+                                  queue
+   3     mre_walker               Walk started, root node read
+   4     mre_walker, mre_leg      Node word checked, template read, MTU decision
+   5     mre_leg, mre_cursors     Leg issued with a clean syndrome, cursor taken,
+                                  packet status looked up
+   6     mre_cursors              Pick stage, frame started
+   7     mre_cursors, mre_payload Header cell read
+   8     mre_cursors, mre_payload First payload cell read
+   9     mre_payload, mre_header  Header cell registered and captured
+   10    mre_header, mre_aligner  Length, flags, offset and checksum terms, payload
+                                  cell taken by the aligner
+   11    mre_header, mre_aligner  Checksum folded and header assembled, payload
+                                  rotated by 8-byte groups
+   12    mre_aligner, mre_egress  Payload rotated by single bytes and merged with
+                                  the header, beat loaded into the output register
+   13    mre_egress               First beat valid (egr_valid and egr_sop)
+   ===== ======================== ===================================================
 
-A long header reads its two cells in cycle 4 as one pair, so the
-schedule holds for every IHL. Each step assumes that a macro access
-closes in one cycle, which rests on the typical-only SRAM views.
+A long header reads its two cells in cycle 7 as one pair, so the
+schedule holds for every IHL while the packet's beats come in
+consecutive cycles. Each step assumes that a macro access closes in one
+cycle, which rests on the typical-only SRAM views.
 
 6.3 Throughput at peak load
 ---------------------------
@@ -790,9 +805,9 @@ already hold credits that the core cannot take back. A request is
 refused while the ring, the walk side or the frame side is busy
 (ring_idle, walk_busy, frame_busy). On an idle core mre_mbist raises
 bist_hold, which raises ing_credit_init, waits 16 cycles for beats in
-flight, which are discarded, and checks again. If a packet arrived in
-that time the request is refused and credits restart as after a reset.
-Otherwise mre_mbist takes the macros (bist_run). After the run, or an abort by a cancel or a TAP
+flight, which are stored as usual, and checks again. If the core is
+then not idle, the request is refused and credits restart as after a
+reset. Otherwise mre_mbist takes the macros (bist_run). After the run, or an abort by a cancel or a TAP
 reset, the tables hold test patterns. ing_credit_init then stays high
 until the next core reset and its root sweep, so no packet can be
 replicated by a test pattern.

@@ -433,13 +433,16 @@ The following are not checked:
 
 A few outcomes are accepted in a range because the specification
 leaves them open. config_packets and config_commands read by their own
-packet may or may not count it. A read that meets a full readback
-queue may be answered while up to two responses sit in the egress
-registers, so the overflow case accepts two to six drops of ten reads.
-A beat sent in the first cycle after rst_n rises may or may not count
-in framing_drops. A packet waiting for its walk when its root entry
-changes may use the old or the new entry, and root_mismatch is
-accepted for either.
+packet may or may not count it. A beat sent in the first cycle after
+rst_n rises may or may not count in framing_drops. A packet waiting for
+its walk when its root entry changes may use the old or the new entry,
+and root_mismatch is accepted for either.
+
+The readback overflow case of the fragment run accepts two to six drops
+of ten reads, wider than the four that the interface specification,
+section 7, gives. With egr_ready low and the egress empty, four
+responses wait in the queue and two in the egress output and skid
+registers, so the last four reads are dropped.
 
 9. Netlist checks
 =================
