@@ -310,7 +310,10 @@ until the cell has been written.
 On an idle block with egr_ready high, the first beat of the first copy
 (egr_valid and egr_sop high) is presented at most 14 cycles after the
 cycle in which the packet's first beat is on the ingress ports. The
-limit holds with the packet's beats in consecutive cycles.
+limit holds with the packet's beats in consecutive cycles. A second
+beat that comes later delays a fragmented leg whose headers end past
+byte 63 by more than the gap, because the leg then waits for the next
+status check of its cursor.
 
 The egress bus sends one beat per cycle while frames are ready and
 egr_ready is high, except for one buffer-read cycle per frame for its
@@ -591,7 +594,10 @@ by trst_n or by five tck cycles with tms high, and selects IDCODE.
    ======= =========== ======= ====================================================
 
 IDCODE holds version 1, part number 0x4D52 and a manufacturer field of
-zero that chip integration replaces.
+zero that chip integration replaces. BIST_CTRL is updated on the tck
+edge that enters Update-DR, so a request or a cancel takes effect in
+Update-DR and needs no further tck cycle, also when tck stops in
+Run-Test/Idle.
 
 .. table:: BIST status
 
@@ -657,6 +663,11 @@ synchronizer. An egress receiver drops an open frame when it sees the
 next egr_sop. A request or acknowledge between the TAP and the core
 that is left high by a reset of the other side is not taken as a new
 event: after its reset each side waits to see the other's signal low.
+The core waits until it has seen the request low for four clk cycles in
+a row. A request whose Update-DR is entered up to three clk cycles after
+rst_n rises (give or take a cycle for the synchronizers) can therefore
+also be taken as one left across the reset, and shows busy until it is
+cancelled.
 
 9. Where requests meet
 ======================

@@ -91,6 +91,19 @@ new one. After its own reset each side therefore waits until it has
 seen the other side's signal low. Only then does the receiver accept,
 or the sender raise, a new request.
 
+A request still on its way when the core reset ends would be seen low
+and then taken as new. mre_tap therefore updates BIST_CTRL and
+bist_request on the tck edge that enters Update-DR, so that no request
+or cancel waits in the TAP for a later tck edge, which can come long
+after the core reset, or never while tck is stopped. After a core
+reset, mre_mbist leaves WAIT_LOW only once it has seen the request low
+for four clk cycles in a row, which is longer than the two-flop
+synchronizer takes. A request raised in the last cycles of the reset,
+and still inside the synchronizer when it ends, is then held as one
+left across the reset. The same holds for a request raised up to three
+cycles after rst_n rises (Rennes-MRE interface specification, section
+8.3).
+
 2.2 Resets
 ----------
 
@@ -934,7 +947,7 @@ spares, as long as every kind keeps a free spare in reach. An ECO that
 uses every cell of one kind in a module can leave cells beyond 30 um of
 that kind, and the check then fails on that database.
 
-8.7 Release 1.3 change of root_mismatch
+8.7 root_mismatch change of release 1.3
 ---------------------------------------
 
 Release 1.3 changes counter 20, root_mismatch, so that it counts only
@@ -943,20 +956,16 @@ read, and issued legs that differ from the root entry's leg count
 (Rennes-MRE interface specification, section 3.2). Releases 1.0 to 1.2
 also count walks cut short by the leg limit, a stack overflow or an
 uncorrectable read, which walk_errors and ecc_uncorrectable already
-show. The change is made in metal only, on the spares of release 1.2,
-whose cells, placement, fill, clock tree, pins and outline stay as
-they are.
+show.
 
-The released RTL, model, testbench, cases and flow scripts stay as
-they were, so that make still builds release 1.2's database. The
-change is kept as patches in ``eco/root_mismatch``, which make applies
-to a copy under ``build/eco/root_mismatch`` (``make change-copy``). The
-testbench's cases are made again there from the patched model. The
-patched RTL is synthesized by the flow's own synthesis (``make
-change-synth``) only as the reference of the equivalence check. The
-layout is changed by the edit file ``eco/root_mismatch/edits.tcl`` on
-the base's final database (``make change-metal``), and the change has
-its own sign-off configuration, ``signoff/mre_root_mismatch.toml``.
+Releases 1.3 and 1.3.1 carry the change in metal only, on spare cells
+of release 1.2's layout, with the patches, edit file and sign-off
+configuration in ``eco/root_mismatch`` and
+``signoff/mre_root_mismatch.toml``, and are rebuilt from their own
+commits. From release 1.4 the change is in the RTL, the model, the
+testbench and its cases, and the layout is built from that RTL. The
+reason for this RTL change after freeze is the function released in
+1.3.
 
 In mre_walker the walk error enters as a gate on the input of the
 root_mismatch event register. An uncorrectable read needs one bit a
@@ -976,21 +985,9 @@ flagged in cycle e replays the node and lets the walk end in cycle e +
 in mre_walker states that no walk ends in the cycle of an
 uncorrectable read or in the cycle after it.
 
-Every input of the new gates is taken from a net that drives register
-data, never from a register output. The scan chains run from each
-register's QN straight to the next SI, so a register output is a scan
-net, on which the spare check fails a spare gate (section 8.6). No
-input comes from the tree-walk loop (section 6.4). The gates and the
-flop come from the spare modules nearest the event registers, with at
-most one cell of a kind taken from a module, so that each module keeps
-a free spare of every kind.
-
-The spare flop that holds uncorrectable_seen_q is on no scan chain.
-Scan can neither load nor observe it, so a stuck-at fault on the bit,
-on its two gates or on the gates that join it to the root_mismatch
-event is not covered by scan. The scan flush passes through the chains
-as before and does not reach the flop. The testbench covers its
-function in simulation of the RTL and of the final netlist.
+The bit is an ordinary register of the walker. The flow swaps it for a
+scan flop and stitches it into a chain like every other core register,
+so scan loads and observes it.
 
 9. Open items
 =============

@@ -642,19 +642,16 @@ Building the TAP bench takes about ten minutes, most of it in
 Verilator's own optimization of the netlist, against about three for
 the flush bench, whose ingress inputs are all tied low.
 
-10. Release 1.3 change
-======================
+10. root_mismatch change of release 1.3
+=======================================
 
 The root_mismatch change of release 1.3 (Rennes-MRE block
-specification, section 8.7) is tested on a patched copy of the RTL,
-model, testbench and cases under ``build/eco/root_mismatch``, which
-``make change-copy`` writes from the patches in ``eco/root_mismatch``.
-The released files stay as they are. In the copy the model's walk
-counts root_mismatch only for a walk with no walk error and no
-uncorrectable read, its cases are made again from that model, and the
-testbench reads them from the copy. Only the walk and resets runs
-change. The other ten runs have no walk that ends early, and their
-case files come out equal to the released ones.
+specification, section 8.7) is in the RTL, the model, the testbench
+and its cases. The model's walk counts root_mismatch only for a walk
+with no walk error and no uncorrectable read, and the cases are made
+from that model. Only the walk and resets runs differ from release
+1.2's. The other ten runs have no walk that ends early, and their case
+files equal release 1.2's.
 
 10.1 New tests
 --------------
@@ -695,22 +692,17 @@ With the released rule the walk run's first phase alone expects 15 in
 root_mismatch where the new rule expects 2. The twelve runs take 1.4 s
 of simulation against 40 s.
 
-10.2 The patched testbench on the released RTL
-----------------------------------------------
+10.2 The new cases on the RTL of release 1.2
+--------------------------------------------
 
-``make change-bench-released`` runs the patched testbench on the
-released RTL and passes only when a run fails there with BENCH FAIL.
-The walk and resets runs fail, and the other ten pass:
+The walk and resets runs fail on the RTL of release 1.2, and the other
+ten pass. This was shown by ``make change-bench-released`` of releases
+1.3 and 1.3.1, which ran the patched testbench on that RTL:
 
 .. code-block:: text
 
    ERROR cycle 3803: root_mismatch is 15, expected 2 to 2       (walk)
    ERROR cycle 26993: root_mismatch is 1, expected 0 to 0       (resets)
-
-With the model patch left out, the copy's cases keep the released rule,
-every run passes on the released RTL, and the target fails, as it
-must. ``make ci`` runs the change's lock, design and bench checks on
-the copy and this target.
 
 10.3 Limits
 -----------
@@ -731,7 +723,5 @@ A mutant that sets the bit from the ecc_uncorrectable event register
 instead of its next state gives the same counts at the ports, because
 no walk can end within two cycles of the read.
 
-The spare flop that holds the bit is on no scan chain. Scan can
-neither load nor observe it, and the scan flush does not reach it, so
-stuck-at faults on the bit and on its four gates are not covered by
-scan (Rennes-MRE integration notes, section 11).
+The bit is on a scan chain like every other core register, so the
+scan flush passes through it (section 9.1).
