@@ -42,6 +42,7 @@ OP_ALLOW     = 0x13
 OP_TAP_RAW   = 0x14
 OP_REPEAT    = 0x15
 OP_LAG       = 0x16
+OP_TAP_CROSS = 0x17
 
 READY_HIGH   = 0
 READY_RANDOM = 1
@@ -57,6 +58,8 @@ TAP_BIST_CTRL   = 0b0010
 TAP_BIST_STATUS = 0b0011
 TAP_BYPASS      = 0b1111
 IDCODE          = 0x14D52001
+ACROSS_BIAS     = 64
+ACROSS_TRST     = 1 << 16
 
 STATUS_RANGES = [(512, 512), (128, 128), (127, 128)]
 CHECK_TAG     = 0x5EC00000
@@ -287,6 +290,7 @@ class Case:
         self.counter_words = []
         self.full_bytes = full_bytes
         self.droppable = False
+        self.intact_only = False
         self.alternatives = {}
         self.slack = [[0, 0] for _ in m.COUNTERS]
         self.clean = {}
@@ -323,7 +327,7 @@ class Case:
             table = frame.data[1]
             index = frame.data[2] | (frame.data[3] << 8)
             check = table not in (m.TABLE_COUNTER, m.TABLE_STATUS) or index >= m.TABLE_SIZE[table]
-            self.readback_flags.append((check, self.droppable))
+            self.readback_flags.append((check, self.droppable, self.intact_only))
         reads = len(self.model.readbacks) - before
         flags = (length & 0x3FFF) | (group << 14) | (int(cfg) << 22) | (int(not sop) << 23)
         flags |= (int(not eop) << 24) | (int(stray) << 25)
@@ -394,16 +398,28 @@ class Case:
         flags = (RESET_WAIT_FRAME if wait_frame else 0) | (RESET_READY_HIGH if ready_high else 0)
         flags |= RESET_TEST_MODE if test_mode else 0
         self.op(OP_RESET, low, flags | (strays << 8), 20000)
+        self.forget_reset()
+        self.widen("framing_drops", 0, strays)
+
+    def forget_reset(self):
         self.model.core_reset()
         self.reset_serial = self.model.serial
         self.slack = [[0, 0] for _ in m.COUNTERS]
-        self.widen("framing_drops", 0, strays)
 
     def tap_ir(self, value):
         self.op(OP_TAP_IR, value)
 
-    def tap_dr(self, bits, value=0, expect=0, mask=0, core_reset=False):
-        self.op(OP_TAP_DR, bits | (int(core_reset) << 16), value, expect, mask)
+    def tap_dr(self, bits, value=0, expect=0, mask=0):
+        self.op(OP_TAP_DR, bits, value, expect, mask)
+
+    def request_across_reset(self, offset, stop=0, low=20):
+        """BIST_CTRL 1 from Run-Test/Idle, rst_n falling offset cycles after Update-DR."""
+        self.op(OP_TAP_CROSS, (offset + ACROSS_BIAS) | (low << 8), stop)
+        self.forget_reset()
+
+    def request_then_trst(self, delay):
+        """BIST_CTRL 1, then trst_n delay cycles after ing_credit_init rises."""
+        self.op(OP_TAP_CROSS, (delay + ACROSS_BIAS) | ACROSS_TRST)
 
     def tap_raw(self, steps, first=0, expect=()):
         """Up to 32 (tms, tdi) steps, with tdo expected at steps first onwards."""
@@ -477,9 +493,9 @@ class Case:
                                  for port, length, crc, full, index in frames])
         dump("fbytes.hex", 512, [int.from_bytes(cell, "little") for cell in frame_bytes])
         rows = []
-        for frame, (check, droppable) in zip(self.model.readbacks, self.readback_flags):
+        for frame, (check, droppable, intact) in zip(self.model.readbacks, self.readback_flags):
             rows.append(int.from_bytes(frame.data[0:24], "little") | (int(check) << 192)
-                        | (int(droppable) << 193))
+                        | (int(droppable) << 193) | (int(intact) << 194))
         dump("readback.hex", 256, rows)
         dump("counters.hex", 64, [low | (high << 32) for low, high in self.counter_words])
         return len(self.beats), len(frames)
@@ -1404,13 +1420,12 @@ def run_bist():
     case.allow_init(False)
     traffic()
 
-    # trst_n about 13 clk cycles after the request reaches the core, inside
-    # the 16-cycle drain, so the credits come back with the tables intact.
+    # trst_n six cycles after ing_credit_init rises, inside the 16-cycle
+    # drain, so the credits come back with the tables intact.
     case.mark(7)
     case.allow_init(True)
     case.tap_ir(TAP_BIST_CTRL)
-    case.tap_dr(1, 1)
-    case.op(OP_TAP_RESET, 3)
+    case.request_then_trst(6)
     case.op(OP_WAIT_INIT, 1, 3000)
     case.tap_ir(TAP_BIST_STATUS)
     case.tap_dr(16, 0, 0, 0xFFFF)
@@ -1418,6 +1433,37 @@ def run_bist():
     case.op(OP_WAIT_INIT, 0, 3000)
     case.allow_init(False)
     traffic()
+
+    # BIST_CTRL 1 with a core reset of 20 cycles near its Update-DR, first
+    # with tck running, then with tck stopped until long after the reset.
+    # Entries near address 0 are the first that a March writes.
+    def across(offset, stop=0, group=2):
+        case.request_across_reset(offset, stop)
+        case.tap_sync()
+        case.intact_only = True
+        case.config([read(m.TABLE_NODE, 0, 0x4E000000 | offset + ACROSS_BIAS),
+                     read(m.TABLE_NODE, 5, 0x4E050000 | stop),
+                     read(m.TABLE_NODE, 10, 0x4E0A0000),
+                     read(m.TABLE_TEMPLATE, 0, 0x54000000),
+                     read(m.TABLE_TEMPLATE, 7, 0x54070000)], settle=0)
+        case.intact_only = False
+        configure()
+        case.send(ipv4(rng, rng.randrange(64, 1514)), group=group)
+        case.drain()
+
+    case.mark(8)
+    case.ready(READY_HIGH)
+    case.tap_ir(TAP_BIST_CTRL)
+    for offset in range(-19, 41):
+        across(offset)
+
+    case.mark(9)
+    for stop in (10, 30, 100, 300, 1000, 3000):
+        across(24, stop, group=1)
+    case.tap_ir(TAP_BIST_STATUS)
+    case.tap_dr(16, 0, 0, 0xFFFF)
+    case.tap_sync()
+    case.check()
     return case
 
 

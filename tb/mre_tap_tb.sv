@@ -24,6 +24,7 @@ module mre_tap_tb;
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;
   logic         tck = 1'b0;
+  bit           tck_running = 1'b1;
   logic         trst_n = 1'b1;
   logic         tms = 1'b1;
   logic         tdi = 1'b0;
@@ -77,7 +78,8 @@ module mre_tap_tb;
   );
 
   always #(CLK_NS / 2) clk = ~clk;
-  always #(TCK_NS / 2) tck = ~tck;
+  // A stopped tck stays low and restarts on the same phase
+  always #(TCK_NS / 2) tck = tck_running ? ~tck : 1'b0;
 
   int errors = 0;
 
@@ -201,6 +203,76 @@ module mre_tap_tb;
       init_high_cycles++;
 
   // ===========================================================================
+  // BIST request across a core reset
+  // ===========================================================================
+
+  // BIST_CTRL 1 from Run-Test/Idle, with the instruction already loaded, and
+  // rst_n low for 20 cycles from offset cycles after t0, the falling edge of
+  // tck in Update-DR. With stop set, tck stays low from its first falling
+  // edge in Run-Test/Idle until stop cycles after rst_n rises.
+  task automatic request_across_reset(input int offset, input int stop, output bit idle_before);
+    bit      out;
+    realtime t0;
+
+    @(negedge tck);
+    t0 = $realtime + 6 * TCK_NS;
+    fork
+      begin
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 1, out);
+        idle_before = !out;
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+        if (stop > 0) begin
+          @(negedge tck);
+          tck_running = 1'b0;
+        end
+      end
+      begin
+        while ($realtime < t0 + offset * CLK_NS)
+          @(negedge clk);
+        rst_n = 1'b0;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+
+    if (stop > 0) begin
+      repeat (stop) @(negedge clk);
+      tck_running = 1'b1;
+    end
+  endtask
+
+  // No run after the reset: credits return, ing_credit_init stays low, and
+  // the BIST_CTRL capture shows the request busy until this scan cancels it
+  task automatic check_held(input int offset, input int stop);
+    logic [31:0] result;
+    logic [15:0] status;
+    bit          idle_before;
+    bit          ready;
+    bit          busy_read;
+    int          init_before;
+
+    request_across_reset(offset, stop, idle_before);
+    busy_read = 1'b1;
+    if (stop > 0) begin
+      bist_status(status);
+      busy_read = status == BUSY;
+      tap_instruction(BIST_CTRL);
+    end
+    wait_credits(ready);
+    init_before = init_high_cycles;
+    repeat (100) @(posedge clk);
+    tap_data(1, 0, result);
+    check(idle_before && ready && busy_read && init_high_cycles == init_before && result[0],
+          $sformatf("request across rst_n at offset %0d, tck stopped %0d: %s", offset, stop,
+                    $sformatf("idle before %0d, credits %0d, no run %0d, busy %0d and %0d", idle_before, ready,
+                              init_high_cycles == init_before, busy_read, result[0])));
+  endtask
+
+  // ===========================================================================
   // Sequence
   // ===========================================================================
 
@@ -210,6 +282,8 @@ module mre_tap_tb;
     bit          ready;
     bit          seen;
     int          init_before;
+    int          held_offsets [7] = '{-19, -9, 0, 8, 12, 20, 40};
+    bit          idle_before;
 
     #2;
     rst_n  = 1'b0;
@@ -308,6 +382,31 @@ module mre_tap_tb;
     check(status == DONE, $sformatf("BIST after the withdrawn request, status %04x, expected %04x", status,
                                     DONE));
     bist_request(0);
+
+    // -------------------------------------------------------------------------
+    // Request across a core reset
+    // -------------------------------------------------------------------------
+
+    // Offsets on both sides of the window from 19 cycles before t0 to 8
+    // after it, in which a request that reached the core only after the
+    // reset would start a March
+    core_reset();
+    wait_credits(ready);
+    tap_instruction(BIST_CTRL);
+    foreach (held_offsets[i])
+      check_held(held_offsets[i], 0);
+    check_held(24, 10);
+    check_held(24, 3000);
+
+    // Update-DR 30 cycles after rst_n rises is a new request and runs
+    request_across_reset(-50, 0, idle_before);
+    bist_wait(status, 100);
+    check(idle_before && status == DONE,
+          $sformatf("request 30 cycles after rst_n rose, status %04x, expected %04x", status, DONE));
+    bist_request(0);
+    core_reset();
+    wait_credits(ready);
+    check(ready, "credits returned after the last core reset");
 
     if (errors == 0)
       $display("PASS tap: TAP and memory BIST");

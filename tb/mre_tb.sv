@@ -33,6 +33,7 @@ module mre_tb;
   localparam int OP_TAP_RAW   = 'h14;
   localparam int OP_REPEAT    = 'h15;
   localparam int OP_LAG       = 'h16;
+  localparam int OP_TAP_CROSS = 'h17;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
@@ -56,6 +57,12 @@ module mre_tb;
   localparam int CHECK_TAG     = 32'h5EC00000;
   localparam int TABLE_COUNTER = 5;
   localparam int TABLE_STATUS  = 6;
+
+  localparam real TCK_HALF_NS  = 10.0;
+  localparam int  ACROSS_BIAS  = 64;
+  localparam int  CREDIT_WAIT  = 600;
+  localparam int  RUN_WATCH    = 64;
+  localparam int  INTACT_LEAD  = 12;
 
   // ===========================================================================
   // Device under test
@@ -248,6 +255,9 @@ module mre_tb;
   bit          init_allowed;
   bit          init_last;
   bit          monitor_on;
+  int          init_run;
+  int          init_lead;
+  bit          tables_intact;
 
   // measurements
   bit          workload_armed;
@@ -282,6 +292,7 @@ module mre_tb;
   bit          tap_busy;
   bit          tap_in_reset;
   logic [3:0]  tap_ir_value;
+  bit          tck_running;
 
   // ===========================================================================
   // Reporting
@@ -319,11 +330,13 @@ module mre_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // TAP clock at 50 MHz, phase chosen so that no edge meets a core edge
+  // TAP clock at 50 MHz, phase chosen so that no edge meets a core edge.
+  // A stopped clock stays low and restarts on the same phase.
   initial begin
     tck = 1'b0;
+    tck_running = 1;
     #7.3;
-    forever #10.0 tck = ~tck;
+    forever #(TCK_HALF_NS) tck = tck_running ? ~tck : 1'b0;
   end
 
   // ===========================================================================
@@ -639,7 +652,8 @@ module mre_tb;
     while (rb_next < rb_sent) begin
       logic [255:0] expected;
       expected = readbacks[rb_next];
-      if (seen[63:0] == expected[63:0] && (!expected[192] || seen[191:64] == expected[191:64])) begin
+      if (seen[63:0] == expected[63:0]
+          && (!expected[192] || (expected[194] && !tables_intact) || seen[191:64] == expected[191:64])) begin
         matched = 1;
         rb_next++;
         break;
@@ -675,6 +689,7 @@ module mre_tb;
     if (!rst_n && !reset_seen_low) begin
       reset_seen_low = 1;
       reset_fall = cycle;
+      init_lead = init_run;
       flushed = 0;
     end
     if (rst_n && reset_seen_low) begin
@@ -708,6 +723,7 @@ module mre_tb;
     if (monitor_on && ing_credit_init && !init_last && !reset_seen_low && !reset_now && !init_allowed)
       fail("ing_credit_init raised without a reset or a BIST request");
     init_last = ing_credit_init;
+    init_run = ing_credit_init && !reset_seen_low && !reset_now ? init_run + 1 : 0;
 
     // ---- egress hold rule ----------------------------------------------
     if (hold_pending && !reset_seen_low && !reset_now) begin
@@ -935,8 +951,7 @@ module mre_tb;
       fail($sformatf("TAP instruction register captured %04b, expected 0001", captured));
   endtask
 
-  task automatic tap_shift_dr(input int bits, input logic [31:0] value, output logic [31:0] result,
-                              input bit core_reset);
+  task automatic tap_shift_dr(input int bits, input logic [31:0] value, output logic [31:0] result);
     bit out;
     result = 0;
     tap_leave_reset();
@@ -948,17 +963,164 @@ module mre_tb;
       result[i] = out;
     end
     tap_step(1, 0, out);
-    if (core_reset) begin
-      @(negedge tck);
-      tms = 1'b0;
-      repeat (3) @(negedge clk);
-      rst_n = 1'b0;
-      repeat (8) @(negedge clk);
-      rst_n = 1'b1;
-      @(posedge tck);
-    end else begin
-      tap_step(0, 0, out);
+    tap_step(0, 0, out);
+  endtask
+
+  task automatic pulse_core_reset(input int low);
+    rst_n = 1'b0;
+    repeat (low) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // BIST_CTRL set to 1 from Run-Test/Idle with a reset near its Update-DR,
+  // whose falling tck edge is t0. a[7:0] is the offset plus ACROSS_BIAS.
+  // rst_n falls on the first clk falling edge at or after t0 plus offset
+  // cycles and stays low for a[15:8] cycles. With b set, tck stops low from
+  // its first falling edge in Run-Test/Idle until b cycles after rst_n rises.
+  // With a[16] set, trst_n falls instead, offset cycles after ing_credit_init
+  // rises for the request.
+  task automatic tap_request_across(input tap_entry_t entry);
+    int          offset;
+    int          low;
+    int          stop;
+    bit          tap_reset;
+    bit          out;
+    bit          failed;
+    bit          returned;
+    realtime     t0;
+    longint      start;
+    logic [31:0] result;
+    string       verdict;
+    int          lead;
+
+    offset = int'(entry.a[7:0]) - ACROSS_BIAS;
+    low = int'(entry.a[15:8]);
+    tap_reset = entry.a[16];
+    stop = int'(entry.b);
+    failed = 0;
+    returned = 0;
+    init_allowed = 1;
+    tap_leave_reset();
+
+    @(negedge tck);
+    t0 = $realtime + 12 * TCK_HALF_NS;
+    fork
+      begin
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+        tap_step(0, 0, out);
+        tap_step(1, 1, out);
+        if (out)
+          fail($sformatf("BIST_CTRL captured busy before the request at offset %0d", offset));
+        tap_step(1, 0, out);
+        tap_step(0, 0, out);
+        if (stop > 0) begin
+          @(negedge tck);
+          tck_running = 0;
+        end
+      end
+      begin
+        if (tap_reset) begin
+          start = cycle;
+          while (!ing_credit_init && cycle - start < 3000)
+            @(negedge clk);
+          if (!ing_credit_init) begin
+            fail("ing_credit_init did not rise for the request");
+          end else begin
+            repeat (offset) @(negedge clk);
+            trst_n = 1'b0;
+          end
+        end else begin
+          while ($realtime < t0 + offset * period_ns)
+            @(negedge clk);
+          pulse_core_reset(low);
+        end
+      end
+    join
+    lead = init_lead;
+
+    // trst_n rises with tms high, as in OP_TAP_RESET
+    if (tap_reset) begin
+      if (!trst_n) begin
+        @(negedge tck);
+        tms = 1'b1;
+        @(negedge tck);
+        trst_n = 1'b1;
+        #1;
+        tms = 1'b0;
+        tap_ir_value = 4'b0001;
+      end
+      return;
     end
+
+    // Credits return, and with tck stopped the status reads busy once it runs
+    fork
+      begin
+        if (stop > 0) begin
+          repeat (stop) @(negedge clk);
+          tck_running = 1;
+          tap_shift_ir(4'b0011);
+          tap_shift_dr(16, 0, result);
+          if (result[15:0] != 16'h8000)
+            fail($sformatf("BIST status %04x after tck restarted, offset %0d, expected 8000", result[15:0],
+                           offset));
+          tap_shift_ir(4'b0010);
+        end
+      end
+      begin
+        start = cycle;
+        while (ing_credit_init && cycle - start < longint'(CREDIT_WAIT))
+          @(negedge clk);
+        returned = !ing_credit_init;
+      end
+    join
+    if (!returned) begin
+      failed = 1;
+      fail($sformatf("no credit %0d cycles after rst_n rose, a BIST run started after the core reset at offset %0d",
+                     CREDIT_WAIT, offset));
+    end
+
+    // No run may start once credits are back
+    for (int i = 0; i < RUN_WATCH && !failed; i++) begin
+      if (ing_credit_init) begin
+        failed = 1;
+        fail($sformatf("ing_credit_init high again, a BIST run after the core reset at offset %0d, tck stopped %0d",
+                       offset, stop));
+      end
+      @(negedge clk);
+    end
+
+    // Busy until the cancel
+    tap_shift_dr(1, 0, result);
+    if (!failed && !result[0])
+      fail($sformatf("BIST_CTRL captured idle before the cancel, offset %0d", offset));
+
+    // A run after the reset overwrites every entry and holds ing_credit_init
+    // until a core reset. The point has failed already, so its entries are
+    // not compared and one more reset lets the sweep go on.
+    if (failed) begin
+      @(negedge clk);
+      pulse_core_reset(low);
+      start = cycle;
+      while (ing_credit_init && cycle - start < longint'(CREDIT_WAIT))
+        @(negedge clk);
+      if (ing_credit_init) begin
+        fail("no credit after the core reset that ends a BIST run");
+        finish_run();
+      end
+    end
+
+    // The March writes its first word about 17 cycles after ing_credit_init
+    // rises (its 16-cycle drain and a bus register), and rst_n acts two to
+    // three cycles after it falls, so the entries keep their values while
+    // ing_credit_init has been high for up to 15 cycles as rst_n falls. They
+    // are compared up to INTACT_LEAD cycles, three short of that, and are
+    // written again after every point.
+    tables_intact = !failed && lead <= INTACT_LEAD;
+    init_allowed = 0;
+    verdict = tables_intact ? "compared" : "written again";
+    $display("request across a core reset at offset %0d, tck stopped %0d cycles: %s",
+             offset, stop, $sformatf("ing_credit_init high %0d cycles, entries %s", lead, verdict));
   endtask
 
   task automatic tap_run(input tap_entry_t entry);
@@ -967,7 +1129,7 @@ module mre_tb;
     case (entry.kind)
       OP_TAP_IR: tap_shift_ir(entry.a[3:0]);
       OP_TAP_DR: begin
-        tap_shift_dr(int'(entry.a[15:0]), entry.b, result, entry.a[16]);
+        tap_shift_dr(int'(entry.a[15:0]), entry.b, result);
         if (((result ^ entry.c) & entry.d) != 0)
           fail($sformatf("TAP data register (instruction %04b) read %08x, expected %08x under mask %08x",
                          tap_ir_value, result, entry.c, entry.d));
@@ -1004,11 +1166,12 @@ module mre_tb;
             fail($sformatf("TAP step %0d of a raw sequence: tdo %0d, expected %0d", i, out, entry.d[i]));
         end
       end
+      OP_TAP_CROSS: tap_request_across(entry);
       OP_TAP_POLL: begin
         tap_shift_ir(4'b0011);
         polls = 0;
         do begin
-          tap_shift_dr(16, 0, result, 0);
+          tap_shift_dr(16, 0, result);
           polls++;
         end while (result[15] && polls * 24 < int'(entry.a));
         if (result[15]) begin
@@ -1348,7 +1511,7 @@ module mre_tb;
         end
         OP_CHECK: run_check(int'(op[31:8]));
         OP_RESET: run_reset(op);
-        OP_TAP_RESET, OP_TAP_IR, OP_TAP_DR, OP_TAP_POLL, OP_TAP_RAW: begin
+        OP_TAP_RESET, OP_TAP_IR, OP_TAP_DR, OP_TAP_POLL, OP_TAP_RAW, OP_TAP_CROSS: begin
           tap.kind = int'(op[7:0]);
           tap.a = 32'(op[31:8]);
           tap.b = op[63:32];
@@ -1472,6 +1635,9 @@ module mre_tb;
     awaiting_first_credit = 0;
     init_allowed = 0;
     init_last = 1;
+    init_run = 0;
+    init_lead = 0;
+    tables_intact = 0;
     monitor_on = 0;
     sop_on_bus = -1;
     frame_start = 0;
