@@ -242,9 +242,16 @@ verification plan, section 5.
        request as a new one and restarted BIST.
      - Medium
      - After a reset each side waits to see the other's signal low
-       before it accepts or raises a new one.
-     - +test=bist: rst_n alone while the request is high, checking
-       that no second run starts.
+       before it accepts or raises a new one. The TAP updates BIST_CTRL
+       and its request on the tck edge that enters Update-DR, so no
+       request is still inside the TAP when a core reset ends, and the
+       core takes a request as new only after four low cycles in a row,
+       longer than its synchronizer (release 1.4).
+     - +test=bist: rst_n alone while the request is high, and a core
+       reset swept from 19 cycles before to 40 after the Update-DR,
+       with tck running and with tck stopped, checking that no run
+       starts after the reset; the TAP bench on the final netlist with
+       seven of those points and two with tck stopped.
 
 3. Budgets that held
 ====================

@@ -255,8 +255,11 @@ review findings they cover are listed below.
        BIST refused with traffic present and with a beat in the drain
        window, rst_n during a request, a passing run, a second run
        cancelled while it runs, a third without a core reset between, a
-       reset by tms, a run aborted by trst_n, and trst_n inside the
-       16-cycle drain
+       reset by tms, a run aborted by trst_n, trst_n inside the
+       16-cycle drain, and BIST_CTRL 1 with a 20-cycle core reset at
+       every offset from 19 cycles before to 40 after the falling tck
+       edge in Update-DR, then with tck stopped from Run-Test/Idle until
+       10 to 3,000 cycles after the reset
      - R6, R10, R18, R20
 
 The small run fails if the egress sends fewer than 0.45 frames per
@@ -267,11 +270,28 @@ cycles.
 The descriptor rounds of the resets run start with one packet at a
 time on each of the 128 descriptors. A packet's count must then start
 from zero even when the state file still holds a word from before the
-last core reset, whatever the file held at power-up. The cancel in
-the last phase of the bist run falls about 13 clk cycles after the
-request reaches the core, inside its 16-cycle drain, so the run then
+last core reset, whatever the file held at power-up. The trst_n of
+the seventh phase of the bist run falls six clk cycles after
+ing_credit_init rises, inside the 16-cycle drain, so the run then
 expects ing_credit_init to fall again and traffic to pass without a
 core reset.
+
+The last two phases of the bist run put a core reset near the Update-DR
+of a BIST request. After every point the first credit must come after
+the root sweep and within 600 cycles of rst_n rising, ing_credit_init
+must then stay low, the BIST_CTRL capture must show the request busy
+until the scan that cancels it, BIST_STATUS must read 0x8000 once a
+stopped tck runs again, and one packet must pass. Node entries 0, 5 and
+10 and template entries 0 and 7, the first that a March writes, are
+read back where ing_credit_init had been high for at most 12 cycles
+when rst_n fell. A run begun before the reset leaves test patterns in
+the tables, as the interface specification, section 8.2, states, and
+on the RTL the entries kept their values with up to 15 such cycles and
+changed from 16, so the bench keeps three cycles of margin. The tables
+are written again after every point. With the TAP and BIST controller
+of release 1.3.1 the offsets from 19 cycles before to 8 after the edge
+fail with a March run after the reset, and so do all six stopped-tck
+points.
 
 6. Figures
 ==========
@@ -549,10 +569,17 @@ may send against a credit.
    5    BIST_CTRL 1, rst_n alone 600 clk cycles    Credits return, status 0x8000 (busy) and no
         into the run                               second run 5,000 cycles later
    6    BIST_CTRL 0, then BIST_CTRL 1              Status 0x0000, then 0x2000
+   7    BIST_CTRL 1 with rst_n low for 20 cycles   For each: credits return, no run after the
+        from 19, 9 and 0 cycles before and 8, 12,  reset, BIST_CTRL captures busy until it is
+        20 and 40 after the falling tck edge in    cancelled; status 0x8000 once a stopped tck
+        Update-DR, then twice with tck stopped and runs again
+        restarted 10 and 3,000 cycles after rst_n
+        rises
+   8    BIST_CTRL 1 30 cycles after rst_n rises    Status 0x2000, a new request runs
    ==== ========================================== ===============================================
 
-Steps 2 to 4 cover review finding R6 and steps 5 and 6 finding R10 on
-the netlist. The bypass, pause and exit states of the TAP and the
+Steps 2 to 4 cover review finding R6, steps 5 and 6 finding R10 and
+steps 7 and 8 finding R20 on the netlist. The bypass, pause and exit states of the TAP and the
 drain window are covered on the RTL by the bist run (section 5).
 
 9.4 Cases
