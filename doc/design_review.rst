@@ -239,7 +239,10 @@ verification plan, section 5.
    * - R20
      - A core reset during the four-phase handshake, with the request
        high, cleared the acknowledge alone. The core saw the old
-       request as a new one and restarted BIST.
+       request as a new one and restarted BIST. In releases 1.0 to
+       1.3.1 a request made up to one tck period before the core reset
+       ended, or before tck stopped, was still inside the TAP then, and
+       the core took it as new when it arrived.
      - Medium
      - After a reset each side waits to see the other's signal low
        before it accepts or raises a new one. The TAP updates BIST_CTRL
