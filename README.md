@@ -32,6 +32,13 @@ change and the wires routed to them, on M1 to M5.
 
 ## Targets and results
 
+Main holds the design of release 1.4, which is not yet released. Its
+RTL carries the root_mismatch change of release 1.3 and a mend of the
+BIST request across a core reset, and `make signoff` builds one layout
+from it and judges it with signoff/mre.toml (Rennes-MRE release notes,
+section 1). Its first build is run 30 (runs/runs.rst). The figures
+below are those of release 1.3.1's layout.
+
 Release 1.3.1 is run 29 (runs/29_release.rst): `make signoff` in a
 fresh clone of commit b20ff3a, beside the locked limits, in one go, with
 HOME unset, alone on the machine, in 4 h 47 min. It built release 1.2's
@@ -121,8 +128,9 @@ Closed:
   record (runs/signoff.csv) renewed from it.
 * Release 1.3, the root_mismatch change (specification, section 8.7):
   root_mismatch counts only walks that ended with no walk error and no
-  uncorrectable read. It is kept as patches in eco/root_mismatch that
-  make applies to a copy under build/, with model tests and testbench
+  uncorrectable read. Releases 1.3 and 1.3.1 keep it as patches in
+  eco/root_mismatch that make applies to a copy under build/ (at their
+  commits; main has it in the RTL), with model tests and testbench
   cases that fail on the released RTL (`make change-bench-released`),
   an edit file on five spares of spare_m27 and spare_m35, and its own
   configuration signoff/mre_root_mismatch.toml. Run 26 tried it on a
@@ -142,6 +150,10 @@ Closed:
 
 Open:
 
+* Release 1.4 is built by run 30 and not yet released. The items below
+  about the metal-only change (its equivalence reference, its spare
+  flop off scan, the trunk rule in its route) concern releases 1.3 and
+  1.3.1, whose layout carries the change on spares.
 * The view order script keeps Liberty attribute lines and the lines of
   a LEF pin outside its ports without reading them, does not sort
   several ports of one pin, orders only the first macro of a LEF, and
@@ -200,15 +212,14 @@ The test command is
 
     make ci
 
-It runs the model's own tests, the testbench with mutants through
-`signoff`, the change's model tests, lock, design and bench checks on
-its patched copy and its bench on the released RTL (which must fail),
-the flow through global placement with the macro, supply and
-floorplan checks, `signoff run --early` on the placed database and the
-check cases, and ends with a line counting passed and failed steps.
-`.ci/run` with an empty HOME, in a fresh clone of commit b2930ef
-(run 29's views of release 1.3.1), passed all six steps in 27 minutes
-on this machine, beside the two release checks. `.ci/run` installs pytest if needed and calls it.
+It runs the model's own tests, the testbench with coverage and
+mutants through `signoff`, the flow through global placement with the
+macro, supply and floorplan checks, `signoff run --early` on the placed
+database and the check cases, and ends with a line counting passed and
+failed steps. `.ci/run` with an empty HOME, in a fresh clone of commit
+dcdc775 (release 1.4's RTL, testbench and documents), passed all five
+steps in 24 minutes on this machine, beside run 30. `.ci/run` installs
+pytest if needed and calls it.
 
 Other targets:
 
@@ -223,13 +234,10 @@ Other targets:
 | `make spare-check`, `spare-picture` | The spare check and its failing cases on the final database, and the picture of the spare modules |
 | `make clock-slew` | Register clock pin slew after the tree, slow corner, placement parasitics |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and bumps into build/views, with a manifest of checksums; `VIEWS_FROM=` another run's results folder, `RUN=` its name |
-| `make views-keep` | Copies the small views and the manifest into views/ for a commit (`KEEP_TO=views_base VIEWS=build/views_base` for the base's) |
+| `make views-keep` | Copies the small views and the manifest into views/ for a commit |
 | `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, the fixed order of every view, and their failing cases |
 | `make routed-picture` | Picture of the routed GDS |
-| `make signoff` | Builds the base (variant `eco`, as release 1.2) where it is missing, checks its netlist and GDS against release 1.2, makes the change `CHANGE` (root_mismatch) in a copy and on the base's spares, then judges the base (`make signoff-base`) and the change side by side, each with its views, `signoff run` on 6 jobs beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power with its cases (`make ir-cases`) and the view checks |
-| `make signoff-base` | The judgement of the base alone with signoff/mre.toml, in folders of its own (build/views_base, build/signoff/mre), its views against views_base/ |
-| `make change-copy`, `change-bench`, `change-bench-released` | The change's patched copy under build/eco/CHANGE with its cases made from the patched model; its lock, design and bench checks; its bench on the released RTL, which must fail |
-| `make change-synth`, `change-base-check`, `change-edit-check`, `change-metal` | The flow's synthesis of the patched RTL and the equivalence reference; the base's checksums against the release; the edit file and the spare check without a route; the metal-only ECO of the edit file |
+| `make signoff` | Builds the block (variant `eco`) where it is missing, then judges it: its views, `signoff run` on 8 jobs (`SIGNOFF_JOBS`) beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power with its cases (`make ir-cases`) and the view checks |
 | `make project-checks` | Scan flush, reset X check on RTL and netlist, TAP and BIST on the netlist, and their failing cases |
 | `make ir-cases` | The IR report's failing cases, on the power table of the signoff run (`SIGNOFF_CONFIG`) |
 | `python3 model/make_cases.py` | Regenerates the bench cases in tests/cases |
@@ -247,6 +255,12 @@ Other targets:
 | signoff/ | Locked limits, sign-off configuration and open items |
 | doc/ | Specification, interface, integration, constraints, verification, review |
 | runs/ | Table of runs, run records and layout pictures |
-| views/ | Kept hand-off views of the change and their manifest, from run 29 (release 1.3.1) |
-| views_base/ | Kept hand-off views of the base and their manifest, from run 29 |
-| eco/ | Functional changes after release (patches, edit file, changed registers, base checksums, design JSON) and the scripts that apply them, and the trial edit files of release 1.2 |
+| views/ | Kept hand-off views and their manifest, which names the run and commit they come from |
+| eco/ | The trial edit files of release 1.2, and the root_mismatch change of releases 1.3 and 1.3.1 with the scripts that applied it (see below) |
+
+eco/root_mismatch, eco/patch_netlist.py, eco/apply_edits.tcl and
+signoff/mre_root_mismatch.toml made the metal-only change of releases
+1.3 and 1.3.1 on release 1.2's layout. The layout of release 1.4 is
+built from RTL that already holds the change, so they are not part of
+the build or CI. They run with `make signoff` at release 1.3.1's commit
+b791cfd (tag v1.3.1), whose Makefile has their targets.
