@@ -81,7 +81,23 @@ elapsed "setup repair"
 # hold repair alone, as in the clock tree stage.
 set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
+
+# Paths from the input ports are repaired with ECO_PORT_HOLD_MARGIN ps more
+# hold margin, by a lower minimum input delay for this repair alone. The Vt
+# step after the route mends a flop path by swapping its launching flop,
+# and a port path has none: in run 30 the route took 4.9 ps from the path
+# of scan_in[2] into the SI of its chain's first flop, and the Vt step left
+# it at -1.8 ps at FF. Earlier routes took up to 12.8 ps from flop paths.
+set port_margin [expr {[info exists ::env(ECO_PORT_HOLD_MARGIN)] ? $::env(ECO_PORT_HOLD_MARGIN) : 10}]
+set clk_inputs  [concat $ingress_inputs [get_ports egr_ready] $test_inputs [get_ports rst_n]]
+set tck_inputs  [get_ports {trst_n tms tdi}]
+set_input_delay {*}$clk_outside -min [expr {-$port_margin}] $clk_inputs
+set_input_delay {*}$tck_outside -min [expr {-$port_margin}] $tck_inputs
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_input_delay {*}$tck_outside -min 0 $tck_inputs
 set_dont_use $delay_cells
 foreach net $kept {
   $net setDoNotTouch 0
