@@ -49,8 +49,11 @@ fi
 # Build and run
 # ----------------------------------------------------------------------------
 
+# Icarus cannot build the walker's concurrent assertion, so it builds only
+# the assertions that it supports. The Verilator runs of the testbench
+# check that one.
 echo "reset x: building $label"
-timeout 900 iverilog -g2012 -o "$work/sim" -s mre_reset_x_tb "$root"/tb/models/*.sv $design \
+timeout 900 iverilog -g2012 -gsupported-assertions -o "$work/sim" -s mre_reset_x_tb "$root"/tb/models/*.sv $design \
   "$root/tb/mre_reset_x_tb.sv" > "$work/build.log" 2>&1 || fail "Icarus build failed or timed out, see $work/build.log"
 
 # The macro models report the unknown controls of the first edges, before
