@@ -7,7 +7,157 @@
 Rennes-MRE release notes
 ==========================
 
-1. Release 1.3.1
+1. Release 1.4 (not yet released)
+=================================
+
+Release 1.4 is a new layout of the block, built from RTL that holds the
+root_mismatch change of release 1.3 and a mend of the BIST request
+across a core reset. Its layout is built and judged by ``make signoff``
+with signoff/mre.toml alone. No target, budget, derate, margin, outline
+or pin order is eased. The layout was built by run 30 and its ECO stage
+was made again with one fix by run 31 (runs/30_first_build.rst and
+runs/31_eco_port_hold.rst). The release run of 1.4, ``make signoff`` in
+one go in a fresh clone with these views kept, has not been made yet,
+so 1.4 is not tagged. The judgement of run 31's database failed one
+check, the port register skew in capture mode, on one register
+(section 1.3).
+
+1.1 Changes and their reasons
+-----------------------------
+
+* BIST request across a core reset. In releases 1.0 to 1.3.1 an
+  Update-DR of BIST_CTRL with 1 set an internal bit in the TAP on the
+  tck edge that leaves Update-DR, and bist_request rose one tck edge
+  later, so a request stayed inside the TAP for one tck period (20 clk
+  cycles), or as long as tck stayed stopped in Run-Test/Idle. A core
+  reset that ended in that time let the core see the request low and
+  take it as new when it came: a March C- run followed the reset, no
+  credit returned, and the node, template and payload macros held test
+  patterns. mre_tap now updates BIST_CTRL and bist_request on the tck
+  edge that enters Update-DR, and mre_mbist leaves WAIT_LOW only after
+  four clk cycles in a row with the request low, longer than its
+  synchronizer. A request raised up to three clk cycles after rst_n
+  rises is then also held as one left across the reset (Rennes-MRE
+  interface specification, sections 8.1 and 8.3; block specification,
+  section 2.1). The reason for this RTL change after freeze is the
+  failing case, which the bench now covers.
+* The root_mismatch change of release 1.3 is in the RTL, the model, the
+  testbench and its cases (block specification, section 8.7). The
+  per-walk bit is an ordinary register, swapped for a scan flop and
+  stitched like the others, so scan reaches it. The reason for this RTL
+  change after freeze is the function released in 1.3.
+* ``make signoff`` builds one layout from the RTL and judges it with
+  signoff/mre.toml against views/. The change stages on release 1.2's
+  base, ci-change and views_base/ leave the build and CI.
+  eco/root_mismatch, eco/patch_netlist.py, eco/apply_edits.tcl and
+  signoff/mre_root_mismatch.toml stay in the tree and run with ``make
+  signoff`` at release 1.3.1's commit b791cfd.
+* The ECO stage repairs hold on paths from the input ports with 10 ps
+  more margin (ECO_PORT_HOLD_MARGIN), because its Vt step after the
+  route cannot mend a path without a launching flop (run 30).
+* The documents state thirteen outcomes at the ports that they left
+  open or gave wrongly, in place (commit e9d910c). Two of the requested
+  wordings were not written as asked, because simulation showed the
+  block doing otherwise: a later second beat delays a fragmented leg
+  whose headers end past byte 63 by more than the gap (measured: a
+  beat 2, 3 and 6 cycles late added 4, 9 and 11 cycles), and a zero-leg
+  packet that arrives in the 16-cycle drain can be released before the
+  check, so that the run then goes ahead.
+
+1.2 Testbench
+-------------
+
+The bist run of the testbench gains two phases: a 20-cycle core reset
+at every offset from 19 cycles before to 40 after the falling tck edge
+in Update-DR, with tck running, and six points with tck stopped from
+Run-Test/Idle until 10 to 3,000 cycles after the reset. The TAP bench,
+which make signoff runs on the final netlist, gains nine such points
+and a request after the reset, which must run. On the TAP and BIST
+controller of release 1.3.1 the bist run fails at offsets -19 to 8 and
+at all six stopped-tck points, and the TAP bench fails six checks; both
+pass on 1.4's RTL (Rennes-MRE verification plan, sections 5 and 9.3).
+The twelve runs take 2.3 s on the RTL. Coverage is 99.2% of lines and
+98.5% of branches, and mutants 29 of 30 (20 of 20 in control logic).
+
+1.3 Results
+-----------
+
+Run 31's database was judged with ``signoff run signoff/mre.toml
+--release`` and the project's steps (runs/31_eco_port_hold.rst,
+runs/31_signoff.txt). 29 checks passed, rebuilt and record among them,
+and clocks failed: u_header.entry[5].port_q[7], the last flop of scan
+chain 12, which drives scan_out[12], is clocked 74.0 ps after the mean
+of the port registers at SS (54.9 ps at TT) against 50 ps. The stitch
+ends each chain on the flop that lies last by location, and no step
+balances the clock of the flops that drive scan_out. The miss is listed
+in signoff/pending, and its fix needs a new run.
+
+.. table:: Sign-off figures of release 1.4's layout (run 31) against release 1.3.1
+
+   =========================== ============== ==============
+   Figure                      1.4 (run 31)   1.3.1 (run 29)
+   =========================== ============== ==============
+   Setup at SS                 +4.844 ps      +4.998 ps
+   Hold at FF                  +2.455 ps      +1.653 ps
+   Port register skew          74.0 ps        40.9 ps
+   Clock slew at TT            43.1 ps        43.2 ps
+   Cells                       108,372        109,228
+   Hold cells                  5,609          5,696
+   Clock cells                 3,932          3,908
+   SLVT share                  4.8%           5.8%
+   Power at TT                 123.1 mW       123.9 mW
+   Hand-off IR, VDD and VSS    1.52%, 1.99%   1.55%, 2.00%
+   =========================== ============== ==============
+
+Setup at SS is 0.15 ps below 1.3.1's, on the path from scan_in[4]
+into the SI pin of the first flop of its chain
+(u_config.readback_slots[2].entry_q[9]), timed against the 40% test
+budget. Whether the port margin's hold buffers lie on it was not
+read. Every project step passed on the same database:
+scan flush through 16 chains of 19,402 flops with the per-walk bit on
+one of them, the reset X check on RTL and netlist (after commit
+4f9dbd2), the TAP and BIST bench with 31 checks, the spare check, the
+IR report and its cases, and the view checks.
+
+1.4 Views
+---------
+
+views/ holds run 31's views, with the IR report and drop map (database
+SHA-256 7cf580064b2c637b49bc854e116859ed8266c802be677d0b3846e267d66a11c9).
+The three Liberty models, the GDS, the netlist, the parasitics and the
+IR report are new. The abstract, the SDC files, the pin order and the
+bumps equal release 1.3.1's.
+
+1.5 Listed misses and open items
+--------------------------------
+
+* The port register skew in capture mode (section 1.3).
+* The release run, ``make signoff`` in one go in a fresh clone of main
+  with these views, has not been made. Run 31's database comes from the
+  ECO stage of commit 89a24b2 on the base that run 30 built from
+  0b236c8, in two clones whose RTL and flow equal main's.
+* Run 30's project checks did not run, and run 31's first failed on the
+  reset X check, whose Icarus build stopped on the walker's concurrent
+  assertion. The script now builds with Icarus's supported assertions
+  (commit 4f9dbd2), and the project checks passed on run 31's database
+  afterwards, not in one go with the signoff run.
+* Every ECO route strips and routes again the 169 clock trunk nets with
+  a non-default rule, which moves clock arrivals; the Vt step and the
+  port margin buy the hold back, and the cause is not fixed. The gated
+  branch of ingress slot 0 is still built over two channels.
+* The walker's assertion fires in the first nanosecond of an RTL run of
+  the TAP bench from random register values, before any reset. The TAP
+  bench of ``make signoff`` runs on the netlist, which has none.
+* The duplicates tool reports the TAP scan written in both benches and
+  repeated case code in model/make_cases.py.
+* The view order script's limits (section 2.6) carry over, and drc
+  still runs on 126 of 630 windows.
+
+Release 1.3.1 stays buildable from its commit b791cfd (tag v1.3.1), with
+the metal-only change of eco/root_mismatch made by its ``make
+signoff``.
+
+2. Release 1.3.1
 ================
 
 Release 1.3.1 is release 1.3's layout, built and judged again in one go
@@ -23,7 +173,7 @@ signoff run. The run took 4 h 47 min, under the 5.5 h bound. Release
 1.3.1 is commit b791cfd (tagged v1.3.1), which adds this section to run
 29's views and record (commit b2930ef).
 
-1.1 Changes and their reasons
+2.1 Changes and their reasons
 -----------------------------
 
 Run 27, the release run of 1.3, ended with two failed steps. Its
@@ -56,7 +206,7 @@ both and judges the base inside the same run:
 * The IR report's three cases run after the signoff run (``make
   ir-cases``), as commit f86b622 set them.
 
-1.2 Order proof
+2.2 Order proof
 ---------------
 
 Run 26's and run 27's changed databases hold the same layout (equal
@@ -90,7 +240,7 @@ without the related pin, the timing type or the text tie-break, no
 layer, obstruction, rectangle or CSV sort, and a check that always
 passes.
 
-1.3 Results
+2.3 Results
 -----------
 
 Run 29 built the base in 3 h 02 min and the change in 21 min more, and
@@ -112,12 +262,12 @@ judged both side by side in 80 min (runs/29_release.rst, section 1).
    ==================== ================================ ================================
 
 Every figure of the base equals release 1.2's and every figure of the
-change equals release 1.3's (section 2.3), so runs/signoff.csv, whose
+change equals release 1.3's (section 3.3), so runs/signoff.csv, whose
 rows both record checks compared, is unchanged. The IR cases ran after
 the signoff runs and passed, and so did the view checks with the order
 case.
 
-1.4 Views
+2.4 Views
 ---------
 
 views/ holds the change's views and views_base/ the base's. Both were
@@ -152,7 +302,7 @@ parasitics, IR report and drop map of views/ equal release 1.3's and
 those of views_base/ release 1.2's, and the SDC, pin order and bump
 files of both equal those of both releases.
 
-1.5 Release checks
+2.5 Release checks
 ------------------
 
 With run 29's views, manifests, record and pending list committed
@@ -169,7 +319,7 @@ rebuilt, record and goals passed in both, and frozen in the change's.
 The change's check took 66 min and the base's 63 min, beside ``.ci/run``
 of the same commit, which passed all six steps in 27 min.
 
-1.6 Listed misses and open items
+2.6 Listed misses and open items
 --------------------------------
 
 * The order script keeps Liberty attribute lines and the lines of a
@@ -187,7 +337,7 @@ of the same commit, which passed all six steps in 27 min.
 * The tally of steps in ``make signoff`` and in ``make signoff-judged``
   is written twice (the duplicates tool's D1, same shape, marked
   boilerplate).
-* These carry over from release 1.3 (section 2.5): the equivalence
+* These carry over from release 1.3 (section 3.5): the equivalence
   reference with patched cones, the spare flop on no scan chain, the
   bench's unchecked timing edges, the shape-duplicate pair in
   edits.tcl, the thin margins (setup +5.0 ps, hold +1.7 ps), the
@@ -197,7 +347,7 @@ of the same commit, which passed all six steps in 27 min.
 Release 1.3 stays buildable from its commit f0cca44, and 1.2 from
 4644352.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 is the layout of run 27 (runs/27_release.rst): ``make
@@ -210,7 +360,7 @@ database with signoff/mre_root_mismatch.toml and the project's checks.
 That signoff run passed 30 checks, frozen among them, and failed
 rebuilt on the order of two Liberty arcs against run 26's kept views;
 the project checks failed on one IR case that ran before its input
-existed (section 2.5). ``signoff run signoff/mre_root_mismatch.toml
+existed (section 3.5). ``signoff run signoff/mre_root_mismatch.toml
 --release`` on the same database, in a checkout of commit b7e932d with
 run 27's views, record and pending list, ended in SIGNOFF PASS
 (runs/27_release_check.txt). No target, budget, derate or margin was
@@ -219,7 +369,7 @@ section;
 its RTL, model, testbench, cases and flow scripts are release 1.2's,
 and the change is in eco/root_mismatch.
 
-2.1 The change and its reason
+3.1 The change and its reason
 -----------------------------
 
 Counter 20, root_mismatch, shows a root entry whose leg count
@@ -247,7 +397,7 @@ bench fails on the released RTL (``make change-bench-released``):
    walk: root_mismatch is 15, expected 2 to 2
    resets: root_mismatch is 1, expected 0 to 0
 
-2.2 The patch
+3.2 The patch
 -------------
 
 The walker gains one register without reset, uncorrectable_seen_q,
@@ -299,7 +449,7 @@ and 54 with a split end on a pin that every metal-only session routes
 again) with no marker, and 41 of them came out with other geometry;
 the bound of 80 allows for those 67 and a few neighbours.
 
-2.3 Results
+3.3 Results
 -----------
 
 .. table:: Slack of release 1.3 beside release 1.2 (worst of the four modes)
@@ -326,7 +476,7 @@ patched reference, and rtl the final netlist against the patched RTL
 (19,610 of 19,633 next states proved, the other 23 on 64 random runs,
 as for the base).
 
-2.4 Views
+3.4 Views
 ---------
 
 The views were built by ``make views`` from run 27's changed database
@@ -363,7 +513,7 @@ throughout, and the GDS and netlist in the change.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-2.5 Listed misses and open items
+3.5 Listed misses and open items
 --------------------------------
 
 * ``make signoff`` of run 27 did not end with every step passing: its
@@ -402,7 +552,7 @@ throughout, and the GDS and netlist in the change.
   clock nets, which its Vt step mends; the cause is not fixed.
 * The gated clock branch of ingress slot 0 is built unbalanced over two
   channels, and a metal-only ECO lifts the trunk rule for its route
-  (release 1.2's notes, section 3.5).
+  (release 1.2's notes, section 4.5).
 * The drc check ran its deck on 126 of the die's 630 windows, which it
   drew itself, and does not judge 16 rules that stock blocks break too.
 
@@ -410,7 +560,7 @@ Release 1.2 stays buildable from its commit: ``git checkout 4644352``
 in a clone beside the locked limits, then ``make signoff`` (which, at
 that commit, builds and judges the base alone).
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 is the layout of run 25 (runs/25_release.rst): ``make
@@ -418,7 +568,7 @@ signoff`` in a fresh clone of commit e0ad756, beside the locked limits,
 in one go, and its ECO stage's database (variant ``eco``). The RTL is
 the one frozen at commit 279b9d7, unchanged. ``signoff run signoff/mre.toml --release`` on that database, in a checkout of commit 330ebb2 with run 25's views, record and pending list, ended in SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults had nothing to judge (runs/25_release_check.txt). No target, budget, derate or margin was eased.
 
-3.1 Changes against release 1.1
+4.1 Changes against release 1.1
 -------------------------------
 
 * The metal-only ECO (``make metal-eco``) removes the wires of the nets
@@ -429,7 +579,7 @@ the one frozen at commit 279b9d7, unchanged. ``signoff run signoff/mre.toml --re
   rerouted nets by wire geometry, and writes its GDS with zero dates.
   The causes are in the Rennes-MRE design review, section 8.
 * The trial metal-only change on release 1.1 (run 23) passed frozen,
-  routing, drc, lvs, equiv and slack (section 3.4).
+  routing, drc, lvs, equiv and slack (section 4.4).
 * ``make eco-picture`` draws what a metal-only change altered in the
   GDS inside a window.
 * The checks of the split ends and the trunk rule are one file shared
@@ -447,7 +597,7 @@ differs from it in the scripts named above and in test scripts. Later
 commits change only the metal-only ECO's script, the picture target,
 documents, the kept views, the record and the pending list.
 
-3.2 Results
+4.2 Results
 -----------
 
 The figures below are run 25's, at SS, TT and FF in the four modes.
@@ -476,7 +626,7 @@ The figures below are run 25's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-3.3 Views
+4.3 Views
 ---------
 
 The views were built by ``make views`` from run 25's ECO database and
@@ -509,7 +659,7 @@ rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-3.4 Trial metal-only change
+4.4 Trial metal-only change
 ---------------------------
 
 Run 23 (runs/23_metal_eco.rst) moved one load of net11963 behind two
@@ -523,7 +673,7 @@ frozen,routing,drc,lvs,equiv,slack`` passed all six checks, with setup
 cells_added 0 and nets_rerouted 32. The spare check passed on
 it and listed the two inverters as used.
 
-3.5 Listed misses and open items
+4.5 Listed misses and open items
 --------------------------------
 
 * Margins stay thin: setup +5.0 ps at SS, hold +1.6 ps at FF. The ECO
@@ -556,7 +706,7 @@ of main holds: ``git checkout 10d8f68`` (1.0) or ``git checkout
 3a8874a`` (1.1) in a clone beside the locked limits, then ``make
 signoff``.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 is the layout of run 22 (runs/22_release.rst): ``make
@@ -568,7 +718,7 @@ signoff/mre.toml --release`` on that database, in a checkout of commit
 SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels and faults
 had nothing to judge. No target, budget, derate or margin was eased.
 
-4.1 Changes against release 1.0
+5.1 Changes against release 1.0
 -------------------------------
 
 * Spare cells in the base: 83 modules of 25 cells (2,075 cells,
@@ -594,9 +744,9 @@ After commit 8bcc375 the flow is unchanged. Later commits add the
 metal-only ECO scripts and the trial's configuration, documents, the
 kept views, the record and the pending list, drop the spare check from
 CI on the globally placed database, and fix the SLVT case's script,
-which stopped on the marked spare gates in run 22 (section 4.4).
+which stopped on the marked spare gates in run 22 (section 5.4).
 
-4.2 Results
+5.2 Results
 -----------
 
 The figures below are run 22's, at SS, TT and FF in the four modes.
@@ -625,7 +775,7 @@ The figures below are run 22's, at SS, TT and FF in the four modes.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-4.3 Views
+5.3 Views
 ---------
 
 The views were built by ``make views`` from run 22's ECO database and
@@ -658,7 +808,7 @@ zero, so a rebuild of the same database repeats it.
    mre_shift.sdc             312 40fd8b5d512d8579e30ebee29f0066bdd8a6bf3790610cad63fbd3595b067b57 yes
    ================= =========== ================================================================ ====
 
-4.4 Listed misses and open items
+5.4 Listed misses and open items
 --------------------------------
 
 * The project checks of run 22 failed on one case: the SLVT case's
@@ -681,7 +831,7 @@ zero, so a rebuild of the same database repeats it.
 Release 1.0 stays buildable from its commit: ``git checkout 10d8f68``
 in a clone beside the locked limits, then ``make signoff``.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 is the layout of run 19 (runs/19_signoff.rst): ``make
@@ -698,7 +848,7 @@ that of 7e53efb; the commits after 7e53efb change only documents, the
 kept views (the IR report joined them after the release run), the
 sign-off record and the pending list.
 
-5.1 Results
+6.1 Results
 -----------
 
 The figures below are the release run's and the project's checks', at SS, TT and FF in the four
@@ -724,7 +874,7 @@ modes func, shift, capture and mbist.
    Egress throughput at peak load   436.2 Gb/s, at least 400
    ================================ =========================================
 
-5.2 Views
+6.2 Views
 ---------
 
 The views were built by ``make views`` from run 19's ECO database and
@@ -780,7 +930,7 @@ damaged copy fails its check. Sign-off's rebuilt check found the kept
 abstract, models, constraints, pin order and bumps equal to those just
 built.
 
-5.3 Open items and known limits
+6.3 Open items and known limits
 -------------------------------
 
 One own item stays open in signoff/pending: the ECO stage routes the

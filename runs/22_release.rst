@@ -104,6 +104,6 @@ run --release`` ran on the same database in a checkout of that commit.
 ==========
 
 The trial metal-only change on this database (run 23) stopped in its
-incremental route (Rennes-MRE release notes, section 4.4). Hold at the fast
+incremental route (Rennes-MRE release notes, section 5.4). Hold at the fast
 corner after the route (+1.6 ps) rests on the Vt step's swaps; the
 route's loss of hold on rerouted clock nets is not fixed at its cause.

@@ -52,6 +52,8 @@ own record, named in the last column.
    27   metal ECO, release run +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 27_release.rst
    28   global route, stopped  n/a       n/a        n/a      n/a      n/a   n/a        27_release.rst
    29   metal ECO, release run +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 29_release.rst
+   30   ECO, judgement stopped +9.0 ps   0          -1.8 ps  0        0     n/a        30_first_build.rst
+   31   ECO again, signoff run +4.8 ps   0          +2.5 ps  n/a      0     16,027 um2 31_eco_port_hold.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -157,3 +159,13 @@ side by side, the base with signoff/mre.toml and the change with its
 own configuration. Its row gives the change's figures (setup at SS and
 hold at FF, as for run 19), which equal run 27's; the base's equal run
 25's.
+
+Run 30 is ``make signoff`` in a fresh clone of 0b236c8, the first
+build of the layout of release 1.4 (RTL with the root_mismatch change
+and the BIST mend). Its row gives the ECO stage's own figures after
+its Vt step (setup at SS, hold at FF, on sign-off's extraction), the
+global route's overflow and the ECO route's markers; its judgement was
+stopped during the signoff run. Run 31 is the ECO stage of 89a24b2
+again on run 30's base database, with the port hold margin, and its
+row gives the signoff figures of its database (setup at SS and hold at
+FF, as for run 19).

@@ -10,193 +10,141 @@ their MTU are cut into fragments with the header rewritten per fragment.
 Configuration and readback travel in band. The block is one flat level,
 `mre`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of run 22](runs/routed_r22.png)
+![Routed layout of run 31](runs/routed_r31.png)
 
-The picture shows run 22's ECO database, released as 1.1 (M2 to M7 of
-its GDS). Runs 25, 27 and 29 built the same base again with the same GDS
-SHA-256, so it is the base of releases 1.2 and 1.3 too. It shows the
-macro band along the north edge (root and register files, node group,
-payload banks, templates from west to east), the logic in the south
-band under the bus pins, and the M6 and M7 straps of the power grid
-across the die. The 83 spare modules of the base are drawn over the
-cells and macros of the same database in runs/spares_r22.png (`make
-spare-picture`).
-
-![Area of the release 1.3 change](runs/metal_eco_root_mismatch.png)
-
-The second picture is the window of the GDS that release 1.3's
-metal-only change altered (`make eco-picture VARIANT=root_mismatch
-WINDOW=40,66,80,98`, drawn from run 26's GDS, which has the SHA-256 of
-runs 27 and 29): the five spares of spare_m27 and spare_m35 that carry the
-change and the wires routed to them, on M1 to M5.
+The picture shows run 31's ECO database, the layout of release 1.4
+(M2 to M7 of its GDS). The macro band lies along the north edge (root
+and register files, node group, payload banks, templates from west to
+east), the logic in the south band under the bus pins, and the M6 and
+M7 straps of the power grid across the die. The floorplan, pins and
+grid are those of releases 1.0 to 1.3.1, and the 83 spare modules
+stand where they stood in run 22's layout (runs/spares_r22.png).
 
 ## Targets and results
 
-Main holds the design of release 1.4, which is not yet released. Its
-RTL carries the root_mismatch change of release 1.3 and a mend of the
-BIST request across a core reset, and `make signoff` builds one layout
-from it and judges it with signoff/mre.toml (Rennes-MRE release notes,
-section 1). Its first build is run 30 (runs/runs.rst). The figures
-below are those of release 1.3.1's layout.
+Main holds release 1.4, which is not yet released or tagged: its RTL
+carries the root_mismatch change of release 1.3 and a mend of the BIST
+request across a core reset, and `make signoff` builds one layout from
+it and judges it with signoff/mre.toml (Rennes-MRE release notes,
+section 1). Run 30 (`make signoff` of commit 0b236c8 in a fresh clone)
+built the layout to its GDS in 1 h 51 min, and its ECO stage left one
+hold path at -1.8 ps at FF. Run 31 made the ECO stage again on run 30's
+base database with the fix of commit 89a24b2 (runs/30_first_build.rst,
+runs/31_eco_port_hold.rst). With run 31's views and record kept
+(commit 9efa4e0), `signoff run signoff/mre.toml --release` on run 31's
+database ended in SIGNOFF FAIL on one check, the port register skew in capture mode (74.0 ps against 50 ps on one scan-out register), with the other 29 checks passing, rebuilt and record among them, and every project step passed on the same database, the project checks after a fix of the reset X script (runs/31_signoff.txt). The release run of 1.4,
+`make signoff` in one go in a fresh clone with these views, is still to
+be made, so the block is signed off as release 1.3.1 (tag v1.3.1,
+commit b791cfd), and the figures below are those of run 31 at commit
+9efa4e0.
 
-Release 1.3.1 is run 29 (runs/29_release.rst): `make signoff` in a
-fresh clone of commit b20ff3a, beside the locked limits, in one go, with
-HOME unset, alone on the machine, in 4 h 47 min. It built release 1.2's
-base again (netlist and GDS checksums equal to 1.2's), made the
-root_mismatch change on five of its spares in metal only (netlist and
-GDS checksums equal to release 1.3's), and judged both databases side
-by side. The base with signoff/mre.toml against its views in
-views_base/ and the change with signoff/mre_root_mismatch.toml against
-its views in views/ both ended in **SIGNOFF PASS**, with rebuilt,
-frozen (for the change) and record passing, and all 14 project steps
-passed, the IR cases after the signoff runs. Run 29's own views equal
-the kept ones in every file. With those views, manifests, record and
-pending list committed (b2930ef), `signoff run --release` on run 29's
-databases ended in **SIGNOFF PASS** for both configurations
-(runs/29_release_check.txt).
+Each release stays buildable from its commit, which a clone of main
+holds (tags do not travel with it): release 1.0 is commit 10d8f68, 1.1
+is 3a8874a, 1.2 is 4644352, 1.3 is f0cca44, and 1.3.1 is b791cfd. `git
+checkout b791cfd`, then `make signoff`, rebuilds release 1.2's base and
+release 1.3.1's metal-only change on it.
 
-Release 1.3.1 changes no design file and no layout: the view script
-now writes every list of the views in a fixed order, the base has kept
-views of its own, and `make signoff` judges the base as well as the
-change (Rennes-MRE release notes, section 1). The block is signed off
-as release 1.3.1. The figures below are run 29's, on the patched RTL
-and its bench, and equal release 1.3's. Each release stays buildable
-from its commit, which a clone of main holds (tags do not travel with
-it): release 1.0 is commit 10d8f68, 1.1 is 3a8874a, 1.2 is 4644352, 1.3
-is f0cca44, and 1.3.1 is b791cfd (tagged v1.3.1), which adds its
-release notes and release checks to run 29's views (b2930ef). `git checkout 4644352`, then
-`make signoff`, rebuilds release 1.2; `make signoff` at a later
-release's commit rebuilds 1.2's base, makes the change on it and
-judges what that commit judges.
-
-| Target | Limit | Result (run 29) | Source |
+| Target | Limit | Result (run 31) | Source |
 |---|---|---|---|
-| Release run | `make signoff` in one go, base and change judged, under 5.5 h | 4 h 47 min; both SIGNOFF PASS, 14 of 14 project steps | make signoff |
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
-| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,969 in the patched reference (90,189 buffers and ties aside); 109,228 routed (97,549 logic, 5,696 hold, 3,908 clock, 2,075 spare of which 5 used) | signoff size; final checks |
-| Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.6% with the macros | signoff goals; final checks |
-| Frozen base (release 1.3) | no cell added, removed, resized or moved; placement, base layers, clock tree, pins, outline kept | all 0, all kept; 41 nets rerouted (goal at most 80) | signoff frozen, goals |
-| Setup, all modes and corners | not negative | +5.0 ps at SS (1.2: +5.0), +121.5 ps at TT, +161.8 ps at FF | signoff slack |
-| Hold, all modes and corners | not negative | +1.7 ps at FF (1.2: +1.6), +8.3 ps at TT, +11.1 ps at SS | signoff slack |
-| Slew, capacitance | Liberty and SDC limits | pass; worst slew 303 ps at FF on a clock leaf buffer's input, against 320 ps | signoff electrical |
-| Clock slew at TT | at most 60 ps | 43.2 ps | signoff clocks |
-| Port register skew | at most 50 ps | 40.9 ps (capture at SS); 30.8 ps in func | signoff clocks |
-| SLVT share | at most 35% of cells | 5.8% | final checks |
-| Detailed route | no marker | none; the metal-only change routed 67 nets with no marker | signoff routing |
-| Equivalence, RTL, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; power 123.9 mW | signoff |
-| Static IR at the workload | at most 2.4% | VDD 1.26%, VSS 1.83% | signoff ir |
-| Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.55%, VSS 2.00% at 154.9 mW (Liberty plus specified macro power); specified alone VDD 1.50%, VSS 1.48% at 101.6 mW | make ir-report |
-| Spare cells | every logic cell within 30 um of a free spare of each kind | 2,070 free in 83 modules after the change, worst 27.5 um | make spare-check |
-| Timing model against the routed block | within 2% of the period | 4.5 ps (0.45%); every port budget met | make check-views |
-| RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches (patched RTL) | signoff coverage |
-| Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control (patched RTL) | signoff mutants |
+| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,618 synthesized; 108,372 routed (96,756 logic, 5,609 hold, 3,932 clock, 2,075 spare) | signoff size; final checks |
+| Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.5% with the macros | signoff goals; final checks |
+| Setup, all modes and corners | not negative | +4.8 ps at SS (1.3.1: +5.0), +115.5 ps at TT, +157.2 ps at FF | signoff slack |
+| Hold, all modes and corners | not negative | +2.5 ps at FF (1.3.1: +1.7), +7.4 ps at TT, +8.4 ps at SS | signoff slack |
+| Slew, capacitance | Liberty and SDC limits | pass | signoff electrical |
+| Clock slew at TT | at most 60 ps | 43.1 ps | signoff clocks |
+| Port register skew | at most 50 ps | **74.0 ps in capture at SS, missed** on u_header.entry[5].port_q[7], the last flop of scan chain 12 (1.3.1: 40.9 ps) | signoff clocks |
+| SLVT share | at most 35% of cells | 4.8% | final checks |
+| Detailed route | no marker | none | signoff routing |
+| Equivalence, RTL, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; equivalence against the flow's synthesis of the whole RTL; power 123.1 mW | signoff |
+| Static IR at the workload | at most 2.4% | 1.82% (worst rail) | signoff ir |
+| Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.52%, VSS 1.99% at 153.8 mW (Liberty plus specified macro power); specified alone 1.48% (VSS) at 100.6 mW | make ir-report |
+| Spare cells | every logic cell within 30 um of a free spare of each kind | 2,075 free in 83 modules, worst 27.8 um | make spare-check |
+| Timing model against the routed block | within 2% of the period | 4.7 ps (0.47%); every port budget met | make check-views |
+| RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches | signoff coverage |
+| Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control | signoff mutants |
 
 ## Status
 
-The RTL is frozen at commit 279b9d7, and the outline with it: 640 rows,
-a core of 345.6 x 172.8 um and a die of 349.92 x 177.12 um. Later RTL
-changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 279b9d7, and the outline with it: 640
+rows, a core of 345.6 x 172.8 um and a die of 349.92 x 177.12 um. Later
+RTL changes need a reason from a report, a review or a failing test.
+The two changes of release 1.4 have theirs in the release notes,
+section 1.1.
 
 Closed:
 
 * Specification, interface specification, integration notes, release
-  notes and the review table (doc/), with the review of the release 1.1
-  plan (rows R21 to R25) and the causes of the incremental routes'
-  stops (Rennes-MRE design review, sections 6 to 8).
-* RTL of every unit, frozen; reference model and self-checking
-  testbench, passing on the RTL and on the synthesized and final
-  netlists.
+  notes and the review table (doc/), with the thirteen outcomes at the
+  ports that release 1.4 states in place, and review row R20 for the
+  BIST request across a core reset.
+* RTL of every unit; reference model and self-checking testbench,
+  passing on the RTL and on the synthesized and final netlists. The
+  root_mismatch change of release 1.3 is in the RTL, with its per-walk
+  bit on a scan chain (specification, section 8.7).
+* The BIST request across a core reset (interface specification,
+  sections 8.1 and 8.3): BIST_CTRL takes effect in Update-DR, and the
+  core waits for four low cycles after its reset. The bist run sweeps a
+  core reset from 19 cycles before to 40 after the Update-DR, with tck
+  running and stopped, and the TAP bench runs nine such points on the
+  final netlist. Both fail on the TAP and BIST controller of release
+  1.3.1 and pass on 1.4's (verification plan, sections 5 and 9.3).
 * Constraints for the modes func, shift, capture and mbist, and the
   sign-off configuration signoff/mre.toml.
 * The layout flow from RTL to GDS, with spare modules after global
-  placement (specification, section 8.5), and an ECO stage that writes
-  its edited database, routes only the touched nets in a session of its
-  own (a full route in a fresh session as the fallback) and ends with
-  Vt swaps read for each corner. The GDS is written with zero dates:
-  run 25 repeated run 22's GDS checksum.
+  placement (specification, section 8.5), and an ECO stage that repairs
+  on sign-off's extraction with 10 ps more hold margin on port paths,
+  routes only the touched nets in a session of its own (a full route in
+  a fresh session as the fallback) and ends with Vt swaps read for each
+  corner. The GDS is written with zero dates.
 * Metal-only ECOs on the spares (`make metal-eco`, integration notes,
-  section 11). The trial change on release 1.1 (run 23: an inverter
-  pair of spares on one load) added, moved or resized no cell, routed
-  58 nets in 19.3 min, and passed frozen, routing, drc, lvs, equiv and
-  slack with signoff/mre_trial.toml (setup +5.00 ps, hold +1.58 ps,
-  nets_rerouted 32).
-* Release 1.2: `make signoff` of run 25 in one go, with its signoff
-  run and every project check passing on the same database (final
-  checks, IR report counted both ways, scan flush, reset, TAP and BIST
-  with their cases, the SLVT case, view checks, spare check), and the
-  record (runs/signoff.csv) renewed from it.
-* Release 1.3, the root_mismatch change (specification, section 8.7):
-  root_mismatch counts only walks that ended with no walk error and no
-  uncorrectable read. Releases 1.3 and 1.3.1 keep it as patches in
-  eco/root_mismatch that make applies to a copy under build/ (at their
-  commits; main has it in the RTL), with model tests and testbench
-  cases that fail on the released RTL (`make change-bench-released`),
-  an edit file on five spares of spare_m27 and spare_m35, and its own
-  configuration signoff/mre_root_mismatch.toml. Run 26 tried it on a
-  rebuilt base; run 27 is its release run (`make signoff` in one go, 3 h
-  51 min) with cells_added 0, 67 nets routed with no marker, frozen
-  passing, and `signoff run --release` ending in SIGNOFF PASS.
-  runs/signoff.csv holds its figures, which equal run 26's.
-* Release 1.3.1, the release run of 1.3 in one go (run 29). The view
-  script writes every list of the models, the abstract and the CSV
-  views in a fixed order (integration notes, section 10), with a case
-  in `make check-views` and CI that caught all 22 mutants of the order
-  script tried once. Two databases of one layout whose models from the
-  old script differ in arc order (runs 26 and 27) give equal views with
-  the new one, and rebuilt passes between them
-  (runs/29_order_proof.txt). The base's views are kept in views_base/
-  and the change's in views/, both equal to run 29's own.
+  section 11), with the trial of run 23 and the root_mismatch change of
+  releases 1.3 and 1.3.1 (runs 26, 27 and 29).
+* Releases 1.0 to 1.3.1, each with its release run and release checks
+  (release notes, sections 2 to 6). 1.3.1's `make signoff` (run 29)
+  passed in one go, in 4 h 47 min.
+* The view script writes every list of the views in a fixed order
+  (integration notes, section 10), with a case in `make check-views`
+  and CI.
 
 Open:
 
-* Release 1.4 is built by run 30 and not yet released. The items below
-  about the metal-only change (its equivalence reference, its spare
-  flop off scan, the trunk rule in its route) concern releases 1.3 and
-  1.3.1, whose layout carries the change on spares.
+* The port register skew in capture mode: u_header.entry[5].port_q[7],
+  the last flop of scan chain 12, is clocked 74.0 ps after the port
+  registers' mean at SS (signoff/pending). The stitch ends chains on the
+  flop that lies last by location, and no step balances the clocks of
+  the flops that drive scan_out; the fix needs a new run.
+* Release 1.4's release run: `make signoff` in one go in a fresh clone
+  of main, and the tag. Run 31's database comes from the ECO stage of
+  89a24b2 on run 30's base of 0b236c8, two clones whose RTL and flow
+  equal main's, and not from one `make signoff` of one commit.
+* Margins stay thin: setup +4.8 ps at SS, hold +2.5 ps at FF. Every
+  ECO route strips and routes again the 169 clock trunk nets with a
+  non-default rule, which moves clock arrivals; the Vt step and the port
+  margin buy the hold back, and the cause is not fixed.
+* Clock arrival spread: the gated branch of ingress slot 0 is built
+  over two channels, and cloning its gate is not done.
+* Two wordings asked for the interface specification were not written
+  as asked, because simulation showed the block doing otherwise (a late
+  second beat, and a zero-leg packet in the BIST drain; release notes,
+  section 1.1).
+* The walker's root_mismatch assertion fires in the first nanosecond of
+  an RTL run of the TAP bench from random register values, before any
+  reset; the TAP bench of `make signoff` runs on the netlist, which has
+  no assertions.
 * The view order script keeps Liberty attribute lines and the lines of
   a LEF pin outside its ports without reading them, does not sort
   several ports of one pin, orders only the first macro of a LEF, and
   keeps the writer's table template numbers. None of these changes this
-  layout's views (one port for each pin, one template).
-* Margins stay thin: setup +5.0 ps, hold +1.7 ps at FF. The ECO stage's
-  incremental route costs fast-corner hold on rerouted clock nets
-  (run 27: -9.8 ps before the Vt step, +1.6 ps after it on the base).
-  Keeping the trunks' wires with their rule lifted made it worse (run
-  24: -15.8 ps), so the cause is not fixed.
-* Clock arrival spread: the gated branch of ingress slot 0 is built
-  unbalanced over two channels (81 ps between launch and capture on run
-  24's worst hold path); cloning its gate is not done.
-* A metal-only ECO lifts the trunk rule for its route, so the nets that
-  it routes may run at the default spacing beside a trunk. Release
-  1.3's slack equals the base's within 1.2 ps at every corner, and no
-  rerouted net lies on a reported path, but a larger change may move
-  clock arrivals.
-* The equivalence reference of the change is the base's synthesized
-  netlist with the two changed registers' cones from the flow's
-  synthesis of the patched RTL. Against that whole synthesis, equiv
-  left three unchanged XOR-tree registers undecided at its fixed
-  conflict limit (run 26); a yosys-abc run with 20 to 40 times the
-  limit proved them once, and that proof is not part of the flow.
-* The spare flop of the change is on no scan chain, so scan does not
-  cover the per-walk bit and its four gates.
-* The timing edges of the change's bench cases (back-to-back walks, a
-  walk ending two cycles after an uncorrectable read, a reset in the
-  middle of a walk) were confirmed once with a probe; the bench checks
-  the counters only.
-* The tally of steps in `make signoff` and `make signoff-judged` is
-  written twice (the duplicates tool's D1, same shape, boilerplate).
+  layout's views.
+* The duplicates tool reports the TAP scan written in both benches
+  (tb/mre_tap_tb.sv and tb/mre_tb.sv, each bench with its own TAP
+  tasks) and repeated case code in model/make_cases.py.
 * Mutant survivors that no port check can reach are listed with their
   reasons in the verification plan.
-
-`make signoff` took 4 h 47 min for run 29 on this machine (15 cores),
-alone: 3 h 02 min to the base's ECO database (global route 39 min,
-detailed route 48 min on 14 threads, ECO stage 67 min with a 39.8 min
-incremental route), 4 min for the base check and the change's
-synthesis, 21 min for the metal-only change with its GDS, then 80 min
-for the two judgements side by side (views, signoff runs on 6 jobs each
-of about 52 min, and the project steps). Run 27's base took 2 h 41 min
-with the same results.
+* The drc check runs its deck on 126 of the die's 630 windows, which
+  it draws itself.
 
 ## Tools
 
