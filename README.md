@@ -32,11 +32,15 @@ hold path at -1.8 ps at FF. Run 31 made the ECO stage again on run 30's
 base database with the fix of commit 89a24b2 (runs/30_first_build.rst,
 runs/31_eco_port_hold.rst). With run 31's views and record kept
 (commit 9efa4e0), `signoff run signoff/mre.toml --release` on run 31's
-database ended in SIGNOFF FAIL on one check, the port register skew in capture mode (74.0 ps against 50 ps on one scan-out register), with the other 29 checks passing, rebuilt and record among them, and every project step passed on the same database, the project checks after a fix of the reset X script (runs/31_signoff.txt). The release run of 1.4,
-`make signoff` in one go in a fresh clone with these views, is still to
-be made, so the block is signed off as release 1.3.1 (tag v1.3.1,
-commit b791cfd), and the figures below are those of run 31 at commit
-9efa4e0.
+database ended in SIGNOFF FAIL on one check, the port register skew in
+capture mode (74.0 ps against 50 ps on one scan-out register), with the
+other 29 checks passing, rebuilt and record among them. Every project
+step passed on the same database, the project checks after a fix of
+the reset X script (runs/31_signoff.txt). Release 1.4's layout thus
+misses one target, and its release run, `make signoff` in one go in a
+fresh clone, has not been made. The block is signed off as release
+1.3.1 (tag v1.3.1, commit b791cfd), and the figures below are those of
+run 31, judged at commit 9efa4e0.
 
 Each release stays buildable from its commit, which a clone of main
 holds (tags do not travel with it): release 1.0 is commit 10d8f68, 1.1
