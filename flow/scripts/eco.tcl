@@ -46,6 +46,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Scan chain ends near the port registers' mean clock arrival, ahead of the
+# repairs, so that the new scan links get their slew and hold repair
+source $::env(FLOW_DIR)/scripts/scan_ends.tcl
+set scan_end_nets [move_scan_ends [concat $ingress_inputs [get_ports egr_ready]]]
+elapsed "scan chain ends"
+
 # Rebuffering the egr_ready input buffer fails (RSZ-0075) and the repair
 # then crashes, so that net is kept as it is.
 set ready_net [[$block findBTerm egr_ready] getNet]
@@ -196,6 +202,9 @@ foreach inst $changed {
 set neighbours [lsort -unique $neighbours]
 
 set touched [dict create]
+foreach net $scan_end_nets {
+  dict set touched [$net getName] $net
+}
 foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
