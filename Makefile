@@ -80,7 +80,8 @@ final: route
 # iterations and ECO_ROUTE_MINUTES, and, if that fails, the whole block in
 # a new session from the same database. eco_vt.tcl then swaps Vt on the
 # route's own extraction, to mend the last picoseconds that the new wires
-# cost without another route (run 16: hold -0.7 ps on one endpoint).
+# cost without another route (run 16: hold -0.7 ps on one endpoint); the
+# routed database before it is kept as 6_0_eco_routed.odb.
 # ECO_SCRIPT=eco_vt swaps Vt alone and keeps every wire. The ECO runs alone
 # in make signoff, so it takes the routing's thread count, fixed so that it
 # gives the same result on every run.
@@ -131,6 +132,7 @@ eco:
 	      RUN_LOG_NAME_STEM=6_0_eco_full ECO_ROUTE_MODE=full ECO_ROUTE_STEM=6_0_eco_full \
 	      ECO_FALLBACK=$(ECO_LOGS)/6_0_eco_fallback.txt || exit 1; \
 	  fi; \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_0_eco_routed.odb || exit 1; \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	    ECO_VT_SPEF=$(WORK)/results/asap7/mre/$(VARIANT)/6_0_eco.spef || exit 1; \
 	fi

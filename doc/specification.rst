@@ -802,6 +802,14 @@ chains by location, from scan_in[15:0] to scan_out[15:0] on the west
 edge. Each chain takes one horizontal stripe, grouped by clock net, and
 each group is walked from its end nearer the last flop so far. Each
 chain ends in an AND with test_mode and a buffer at its scan_out pin.
+In capture mode the flop at a chain's end is a port register, and the
+stitch, made before the tree is built, cannot see its clock arrival.
+The ECO stage therefore moves the end of each chain whose last flop is
+clocked more than 25 ps from the functional port registers' mean
+arrival at the slow corner onto one of the chain's last 256 flops,
+within 12.5 ps of that mean and nearest the old end where one is, and
+joins the moved flop's two neighbours. The chain keeps its flops and
+its number of inverting links.
 Timing repair may upsize the scan flops to SDFHx2 to SDFHx4. The TAP domain is not scanned. In the RTL, scan_in is not read
 and scan_out is driven low.
 

@@ -2,8 +2,9 @@
 # eco_vt.tcl    Hold ECO by Vt swaps on the routed database
 # =============================================================================
 
-# Cells on failing setup paths are swapped to a faster Vt of the same size
-# (RVT to LVT, LVT to SLVT), and the launching flops and last drivers of
+# Cells on setup paths under ECO_SETUP_TARGET ps at the slow corner are
+# swapped to a faster Vt of the same size (RVT to LVT, LVT to SLVT), and
+# the launching flops and last drivers of
 # failing hold paths, at either corner, to a slower one. A swap keeps the
 # cell's footprint and pins, so the routing stays as it is and only the
 # final report and GDS are made again. A setup swap is taken back where it
@@ -51,11 +52,17 @@ source $::env(FLOW_DIR)/scripts/vt_procs.tcl
 # Setup: cells of failing paths to a faster Vt
 # ----------------------------------------------------------------------------
 
+# The target lies above zero because sign-off's own extraction has read
+# the worst setup path below this session's: by 2.0 ps in run 31, and by
+# 2.9 ps in run 32, whose step left scan_in[4]'s path into the SI pin of
+# its chain's first flop at +2.3 ps here and sign-off read -0.6 ps. That
+# path runs through two RVT hold cells and keeps 163 ps of hold at FF.
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 5}]
 set hold_keep [expr {[info exists ::env(ECO_HOLD_KEEP)] ? $::env(ECO_HOLD_KEEP) : 5}]
 set faster 0
 for {set round 1} {$round <= 4} {incr round} {
   set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 \
-    -endpoint_path_count 1 -slack_max 0]
+    -endpoint_path_count 1 -slack_max $setup_target]
   if {[llength $ends] == 0} {
     break
   }
@@ -84,7 +91,7 @@ for {set round 1} {$round <= 4} {incr round} {
     incr faster
     incr round_swaps
   }
-  puts "eco: setup round $round, [llength $ends] setup endpoints under 0 ps, $round_swaps swaps"
+  puts "eco: setup round $round, [llength $ends] setup endpoints under $setup_target ps, $round_swaps swaps"
   if {$round_swaps == 0} {
     break
   }
