@@ -714,3 +714,40 @@ plan.
      - runs/29_order_proof.txt; the manifests of views/ and
        views_base/ against run 29's own views
 
+
+11. Misses of release 1.4's layout
+==================================
+
+Release 1.4's layout (runs 30 to 33) met the causes below. The runs are
+recorded under runs/.
+
+.. list-table:: Causes found in runs 31 and 32
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Class
+     - Cause
+     - Fix
+   * - port skew
+     - In capture mode the flop at a chain's end drives scan_out
+       through the chain's test_mode gate, so it is a port register.
+       The stitch orders each chain by location before the tree is
+       built. Chain 12 ended on u_header.entry[5].port_q[7], on a split
+       leaf of its template entry's gated branch, clocked 74.0 ps after
+       the port registers' mean at SS (run 31).
+     - The ECO stage moves the end of each chain whose end flop lies
+       over 25 ps from the mean onto a flop of its last 256 within
+       12.5 ps of it (flow/scripts/scan_ends.tcl; block specification,
+       section 8.3). Run 32 moved chains 8, 9 and 12, and read 29.6 ps
+       in capture at SS, on a functional port register.
+   * - setup
+     - The Vt step after the ECO route acts on paths under 0 ps in the
+       route session's extraction, which read the worst path 2.0 ps
+       (run 31) and 2.9 ps (run 32) above sign-off's. In run 32 that
+       left scan_in[4]'s path into the SI pin of chain 4's first flop
+       at -0.6 ps at SS. Two RVT hold cells on it take 454 ps at SS,
+       while the path keeps 163 ps of hold at FF.
+     - The step acts on paths under ECO_SETUP_TARGET (5 ps). Run 33
+       swapped 26 cells on 3 endpoints and read +9.1 ps in the route
+       session's extraction. Why the base's hold repair put that much
+       delay on the port path was not read.

@@ -54,6 +54,8 @@ own record, named in the last column.
    29   metal ECO, release run +5.0 ps   0          +1.7 ps  n/a      0     16,106 um2 29_release.rst
    30   ECO, judgement stopped +9.0 ps   0          -1.8 ps  0        0     n/a        30_first_build.rst
    31   ECO again, signoff run +4.8 ps   0          +2.5 ps  n/a      0     16,027 um2 31_eco_port_hold.rst
+   32   ECO again, slack only  -0.6 ps   -0.0006 ns +2.1 ps  n/a      0     n/a        32_scan_ends.rst
+   33   ECO again, slack only  +9.1 ps   0          +2.1 ps  n/a      0     n/a        33_vt_target.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -169,3 +171,8 @@ stopped during the signoff run. Run 31 is the ECO stage of 89a24b2
 again on run 30's base database, with the port hold margin, and its
 row gives the signoff figures of its database (setup at SS and hold at
 FF, as for run 19).
+
+Runs 32 and 33 are the ECO stage again on run 30's base database, of
+commits 705647f (the scan-end step) and 7913eb9 (the Vt step's setup
+target), each judged with ``signoff run --only slack,clocks``; their
+rows give those runs' setup at SS and hold at FF.
