@@ -27,20 +27,20 @@ carries the root_mismatch change of release 1.3 and a mend of the BIST
 request across a core reset, and `make signoff` builds one layout from
 it and judges it with signoff/mre.toml (Rennes-MRE release notes,
 section 1). Run 30 (`make signoff` of commit 0b236c8 in a fresh clone)
-built the layout to its GDS in 1 h 51 min, and its ECO stage left one
-hold path at -1.8 ps at FF. Run 31 made the ECO stage again on run 30's
-base database with the fix of commit 89a24b2 (runs/30_first_build.rst,
-runs/31_eco_port_hold.rst). With run 31's views and record kept
-(commit 9efa4e0), `signoff run signoff/mre.toml --release` on run 31's
-database ended in SIGNOFF FAIL on one check, the port register skew in
-capture mode (74.0 ps against 50 ps on one scan-out register), with the
-other 29 checks passing, rebuilt and record among them. Every project
-step passed on the same database, the project checks after a fix of
-the reset X script (runs/31_signoff.txt). Release 1.4's layout thus
-misses one target, and its release run, `make signoff` in one go in a
-fresh clone, has not been made. The block is signed off as release
-1.3.1 (tag v1.3.1, commit b791cfd), and the figures below are those of
-run 31, judged at commit 9efa4e0.
+built the layout's base to its GDS in 1 h 51 min. Runs 31 to 33 made
+the ECO stage again on run 30's base database
+(runs/30_first_build.rst to runs/33_vt_target.rst). Run 31's database
+passed 29 checks of `signoff run --release` and every project step,
+and failed one, the port register skew in capture mode (74.0 ps
+against 50 ps on the flop at the end of scan chain 12). The ECO stage
+now moves such chain ends onto flops near the port registers' mean
+(run 32: 29.6 ps), and its Vt step acts on setup paths under 5 ps (run
+33: setup +9.1 ps at SS, hold +2.1 ps at FF). Run 33's database was
+judged for slack and clocks only, and both passed. Release 1.4's
+release run, `make signoff` in one go in a fresh clone, has not been
+completed. The block is signed off as release 1.3.1 (tag v1.3.1,
+commit b791cfd). The table gives run 31's figures, judged at commit
+9efa4e0, with the setup, hold and port skew rows of run 33.
 
 Each release stays buildable from its commit, which a clone of main
 holds (tags do not travel with it): release 1.0 is commit 10d8f68, 1.1
@@ -48,17 +48,17 @@ is 3a8874a, 1.2 is 4644352, 1.3 is f0cca44, and 1.3.1 is b791cfd. `git
 checkout b791cfd`, then `make signoff`, rebuilds release 1.2's base and
 release 1.3.1's metal-only change on it.
 
-| Target | Limit | Result (run 31) | Source |
+| Target | Limit | Result (run 31; setup, hold and port skew of run 33) | Source |
 |---|---|---|---|
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
 | Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,618 synthesized; 108,372 routed (96,756 logic, 5,609 hold, 3,932 clock, 2,075 spare) | signoff size; final checks |
 | Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.5% with the macros | signoff goals; final checks |
-| Setup, all modes and corners | not negative | +4.8 ps at SS (1.3.1: +5.0), +115.5 ps at TT, +157.2 ps at FF | signoff slack |
-| Hold, all modes and corners | not negative | +2.5 ps at FF (1.3.1: +1.7), +7.4 ps at TT, +8.4 ps at SS | signoff slack |
+| Setup, all modes and corners | not negative | +9.1 ps at SS (1.3.1: +5.0), +115.8 ps at TT, +157.3 ps at FF | signoff slack |
+| Hold, all modes and corners | not negative | +2.1 ps at FF (1.3.1: +1.7), +7.6 ps at TT, +8.6 ps at SS | signoff slack |
 | Slew, capacitance | Liberty and SDC limits | pass | signoff electrical |
 | Clock slew at TT | at most 60 ps | 43.1 ps | signoff clocks |
-| Port register skew | at most 50 ps | **74.0 ps in capture at SS, missed** on u_header.entry[5].port_q[7], the last flop of scan chain 12 (1.3.1: 40.9 ps) | signoff clocks |
+| Port register skew | at most 50 ps | 29.6 ps at SS in every mode but shift (run 31: 74.0 ps in capture, missed; 1.3.1: 40.9 ps) | signoff clocks |
 | SLVT share | at most 35% of cells | 4.8% | final checks |
 | Detailed route | no marker | none | signoff routing |
 | Equivalence, RTL, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; equivalence against the flow's synthesis of the whole RTL; power 123.1 mW | signoff |
@@ -97,11 +97,13 @@ Closed:
 * Constraints for the modes func, shift, capture and mbist, and the
   sign-off configuration signoff/mre.toml.
 * The layout flow from RTL to GDS, with spare modules after global
-  placement (specification, section 8.5), and an ECO stage that repairs
-  on sign-off's extraction with 10 ps more hold margin on port paths,
-  routes only the touched nets in a session of its own (a full route in
-  a fresh session as the fallback) and ends with Vt swaps read for each
-  corner. The GDS is written with zero dates.
+  placement (specification, section 8.5), and an ECO stage that moves
+  scan chain ends that lie far from the port registers' mean clock
+  arrival (specification, section 8.3), repairs on sign-off's
+  extraction with 10 ps more hold margin on port paths, routes only the
+  touched nets in a session of its own (a full route in a fresh session
+  as the fallback) and ends with Vt swaps read for each corner, on
+  setup paths under 5 ps. The GDS is written with zero dates.
 * Metal-only ECOs on the spares (`make metal-eco`, integration notes,
   section 11), with the trial of run 23 and the root_mismatch change of
   releases 1.3 and 1.3.1 (runs 26, 27 and 29).
@@ -114,16 +116,15 @@ Closed:
 
 Open:
 
-* The port register skew in capture mode: u_header.entry[5].port_q[7],
-  the last flop of scan chain 12, is clocked 74.0 ps after the port
-  registers' mean at SS (signoff/pending). The stitch ends chains on the
-  flop that lies last by location, and no step balances the clocks of
-  the flops that drive scan_out; the fix needs a new run.
 * Release 1.4's release run: `make signoff` in one go in a fresh clone
-  of main, and the tag. Run 31's database comes from the ECO stage of
-  89a24b2 on run 30's base of 0b236c8, two clones whose RTL and flow
-  equal main's, and not from one `make signoff` of one commit.
-* Margins stay thin: setup +4.8 ps at SS, hold +2.5 ps at FF. Every
+  of main, and the tag. Run 33's database comes from the ECO stage of
+  7913eb9 on run 30's base of 0b236c8, two clones whose RTL and flow
+  up to the ECO stage equal main's, and was judged for slack and clocks
+  only.
+* Margins stay thin: setup +9.1 ps at SS, hold +2.1 ps at FF (run 33).
+  Why the base's hold repair put 454 ps of delay cells at SS on
+  scan_in[4]'s path, which keeps 163 ps of hold at FF, was not read
+  (runs/32_scan_ends.rst). Every
   ECO route strips and routes again the 169 clock trunk nets with a
   non-default rule, which moves clock arrivals; the Vt step and the port
   margin buy the hold back, and the cause is not fixed.
@@ -169,8 +170,8 @@ mutants through `signoff`, the flow through global placement with the
 macro, supply and floorplan checks, `signoff run --early` on the placed
 database and the check cases, and ends with a line counting passed and
 failed steps. `.ci/run` with an empty HOME, in a fresh clone of commit
-dcdc775 (release 1.4's RTL, testbench and documents), passed all five
-steps in 24 minutes on this machine, beside run 30. `.ci/run` installs
+3101054 (release 1.4's RTL, flow and run 33's views), passed all five
+steps in 25 minutes on this machine, beside run 34's first stages. `.ci/run` installs
 pytest if needed and calls it.
 
 Other targets:
@@ -181,7 +182,7 @@ Other targets:
 | `make do-STEP` | One ORFS step again from its saved input |
 | `make early-ir`, `congestion`, `picture` | Estimates and the layout picture of the placed design |
 | `make cts`, `route`, `final` | Clock tree, routing, fill and GDS |
-| `make eco VARIANT=eco` | Timing ECO on a copy of the routed database, on sign-off's extraction: slew, setup and hold repair written as an edited database, then a route of only the touched nets in a session of its own (45 min bound), a full route in a fresh session if that fails, and Vt swaps on the stage's extraction read for each corner; `ECO_SCRIPT=eco_vt` for Vt swaps alone |
+| `make eco VARIANT=eco` | Timing ECO on a copy of the routed database, on sign-off's extraction: scan chain ends moved near the port registers' mean clock arrival, slew, setup and hold repair written as an edited database, then a route of only the touched nets in a session of its own (45 min bound), a full route in a fresh session if that fails, and Vt swaps on the stage's extraction read for each corner (setup paths under `ECO_SETUP_TARGET`, 5 ps); `ECO_SCRIPT=eco_vt` for Vt swaps alone |
 | `make metal-eco` | Metal-only change on the spares of a released final database: edit file, check that no base cell changed, incremental route, GDS (`METAL_ECO_FROM`, `METAL_ECO_EDITS`, `VARIANT`) |
 | `make spare-check`, `spare-picture` | The spare check and its failing cases on the final database, and the picture of the spare modules |
 | `make clock-slew` | Register clock pin slew after the tree, slow corner, placement parasitics |
