@@ -12,13 +12,16 @@
 # last scan_end_window flops, the one nearest that mean and nearest the end,
 # and moves it to the end. Its two neighbours are joined to each other. The
 # chain keeps its flops and the number of inverting links, so that the
-# flush traces it as before. Every net whose pins change is returned for
-# routing again.
+# flush traces it as before. A new link that reaches far from its driver
+# gets a non-inverting buffer beside that driver. Every net whose pins
+# change is returned for routing again.
 
 set ::scan_end_skew   [expr {[info exists ::env(ECO_SCAN_END_SKEW)] ? $::env(ECO_SCAN_END_SKEW) : 25}]
 set ::scan_end_window 256
 set ::scan_end_chains 16
 set ::scan_end_first_stage {*first_stage*}
+set ::scan_end_buffer       BUFx4f_ASAP7_75t_R
+set ::scan_end_reach_um     20.0
 
 # The flop whose scan output reaches a net, through buffers, inverters and
 # delay cells, or "" where the trace meets a port or a cell of more inputs
@@ -102,6 +105,46 @@ proc port_register_mean {inputs} {
     utl::error FLW 950 "scan ends: no port register has a clock arrival"
   }
   return [list [expr {$sum / $count}] $count]
+}
+
+# The output that drives a net, or ""
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A new scan link that reaches farther than scan_end_reach_um from its
+# driver gets a buffer beside the driver. The stage reads its parasitics
+# from sign-off's extraction, and a pin joined to an extracted net has no
+# wire there (EST-0027), so its slew repair does not see the link: in run
+# 34 the two links of chain 12, 111 um each on flop outputs, reached
+# 371 ps of slew at SS against 320. Returns the new net, or "".
+proc buffer_far_load {load} {
+  set net [$load getNet]
+  set driver [net_driver $net]
+  if {$driver == ""} {
+    return ""
+  }
+  set source [$driver getInst]
+  set far [distance_um $source [$load getInst]]
+  if {$far <= $::scan_end_reach_um} {
+    return ""
+  }
+  lassign [$source getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cell [get_cells -quiet [[$load getInst] getName]]
+  set pin [$cell find_pin [[$load getMTerm] getName]]
+  insert_buffer -load_pins $pin -buffer_cell $::scan_end_buffer \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name scan_end_buffer -net_name scan_end_link
+  set link [$load getNet]
+  puts [format "scan ends: %s/%s buffered beside %s, %.1f um away" \
+    [[$load getInst] getName] [[$load getMTerm] getName] [$source getName] $far]
+  return $link
 }
 
 proc distance_um {a b} {
@@ -192,6 +235,12 @@ proc move_scan_ends {inputs} {
     $moved_pin connect $into_gate
     $gate_pin connect $into_after
     lappend nets $into_moved $into_after $into_gate
+    foreach load [list $moved_pin $gate_pin] {
+      set link [buffer_far_load $load]
+      if {$link != ""} {
+        lappend nets $link
+      }
+    }
 
     puts [format "scan ends: chain %2d ends on %s at %+.1f ps in place of %s at %+.1f ps (%d from the end, %.1f um away)" \
       $chain [$moved getName] [expr {[clock_arrival_ps $moved] - $mean}] [$end getName] $offset \
