@@ -718,10 +718,10 @@ plan.
 11. Misses of release 1.4's layout
 ==================================
 
-Release 1.4's layout (runs 30 to 33) met the causes below. The runs are
+Release 1.4's layout (runs 30 to 34) met the causes below. The runs are
 recorded under runs/.
 
-.. list-table:: Causes found in runs 31 and 32
+.. list-table:: Causes found in runs 31, 32 and 34
    :header-rows: 1
    :widths: 14 43 43
 
@@ -751,3 +751,18 @@ recorded under runs/.
        swapped 26 cells on 3 endpoints and read +9.1 ps in the route
        session's extraction. Why the base's hold repair put that much
        delay on the port path was not read.
+   * - slew
+     - The scan-end step joins pins to nets that carry sign-off's
+       extraction, where the new pin has no wire, so the stage's slew
+       repair read chain 12's two new 111 um links, each on a flop
+       output, with wire load models. Sign-off read 371 ps at SS
+       against 320 on 8 pins (run 34).
+     - A new scan link that reaches over 20 um from its driver gets a
+       BUFx4f beside that driver (commit c135353, run 35).
+   * - views
+     - ``make views`` without ``VARIANT=eco`` wrote the kept views of
+       commit 3101054 from the base database, and rebuilt failed in the
+       release run (run 34). No step checks that kept views come from
+       the judged variant.
+     - Views are made with ``VARIANT=eco``; a check in ``make
+       views-keep`` is not written yet.

@@ -14,13 +14,13 @@ Release 1.4 is a new layout of the block, built from RTL that holds the
 root_mismatch change of release 1.3 and a mend of the BIST request
 across a core reset. Its layout is built and judged by ``make signoff``
 with signoff/mre.toml alone. No target, budget, derate, margin, outline
-or pin order is eased. The layout was built by run 30 and its ECO stage
-was made again with one fix by run 31 (runs/30_first_build.rst and
-runs/31_eco_port_hold.rst). The release run of 1.4, ``make signoff`` in
-one go in a fresh clone with these views kept, has not been made yet,
-so 1.4 is not tagged. The judgement of run 31's database failed one
-check, the port register skew in capture mode, on one register
-(section 1.3).
+or pin order is eased. Run 30 built the base, and runs 31 to 33 made
+the ECO stage again on it with three fixes (runs/30_first_build.rst to
+runs/33_vt_target.rst). Run 34, the release run (``make signoff`` of
+commit 3101054 in one go in a fresh clone), failed two checks: the slew
+on two new scan links, and rebuilt, against views kept from the base
+database by mistake (runs/34_release.rst). 1.4 is therefore not tagged
+(section 1.5).
 
 1.1 Changes and their reasons
 -----------------------------
@@ -55,6 +55,18 @@ check, the port register skew in capture mode, on one register
 * The ECO stage repairs hold on paths from the input ports with 10 ps
   more margin (ECO_PORT_HOLD_MARGIN), because its Vt step after the
   route cannot mend a path without a launching flop (run 30).
+* The ECO stage moves the end of each scan chain whose end flop is
+  clocked over 25 ps from the functional port registers' mean at the
+  slow corner onto a flop of the chain's last 256 near that mean, and
+  buffers a new link that reaches over 20 um (block specification,
+  section 8.3). In capture mode a chain's end flop is a port register,
+  and run 31 ended chain 12 on a flop 74.0 ps after the mean at SS.
+  Runs 32 to 34 moved chains 8, 9 and 12 and read 29.6 ps; the buffer
+  came after run 34's slew miss and was first made by run 35.
+* The Vt step after the ECO route acts on setup paths under 5 ps at
+  the slow corner (ECO_SETUP_TARGET), not under 0 ps, because sign-off
+  read the worst path up to 2.9 ps below the route session's
+  extraction (run 32: -0.6 ps). Run 33 read +9.1 ps at SS.
 * The documents state thirteen outcomes at the ports that they left
   open or gave wrongly, in place (commit e9d910c). Two of the requested
   wordings were not written as asked, because simulation showed the
@@ -82,65 +94,46 @@ The twelve runs take 2.3 s on the RTL. Coverage is 99.2% of lines and
 1.3 Results
 -----------
 
-Run 31's database was judged with ``signoff run signoff/mre.toml
---release`` and the project's steps (runs/31_eco_port_hold.rst,
-runs/31_signoff.txt). 29 checks passed, rebuilt and record among them,
-and clocks failed: u_header.entry[5].port_q[7], the last flop of scan
-chain 12, which drives scan_out[12], is clocked 74.0 ps after the mean
-of the port registers at SS (54.9 ps at TT) against 50 ps. The stitch
-ends each chain on the flop that lies last by location, and no step
-balances the clock of the flops that drive scan_out. The miss is listed
-in signoff/pending, and its fix needs a new run.
+Run 34's database (the layout of runs 33 and 34, without the buffers of
+commit c135353) was judged by its ``make signoff``: 28 checks passed,
+and electrical and rebuilt failed (runs/34_release.rst). Every project
+step passed.
 
-.. table:: Sign-off figures of release 1.4's layout (run 31) against release 1.3.1
+.. table:: Sign-off figures of run 34 against release 1.3.1
 
    =========================== ============== ==============
-   Figure                      1.4 (run 31)   1.3.1 (run 29)
+   Figure                      Run 34         1.3.1 (run 29)
    =========================== ============== ==============
-   Setup at SS                 +4.844 ps      +4.998 ps
-   Hold at FF                  +2.455 ps      +1.653 ps
-   Port register skew          74.0 ps        40.9 ps
-   Clock slew at TT            43.1 ps        43.2 ps
-   Cells                       108,372        109,228
-   Hold cells                  5,609          5,696
+   Setup at SS                 +9.1 ps        +5.0 ps
+   Hold at FF                  +2.1 ps        +1.7 ps
+   Port register skew          29.6 ps        40.9 ps
+   Clock slew at TT            43.0 ps        43.2 ps
+   Slew at SS                  371 ps on 8    pass
+                               pins, missed
+   Cells                       108,373        109,228
+   Hold cells                  5,610          5,696
    Clock cells                 3,932          3,908
    SLVT share                  4.8%           5.8%
    Power at TT                 123.1 mW       123.9 mW
    Hand-off IR, VDD and VSS    1.52%, 1.99%   1.55%, 2.00%
    =========================== ============== ==============
 
-Setup at SS is 0.15 ps below 1.3.1's, on the path from scan_in[4]
-into the SI pin of the first flop of its chain
-(u_config.readback_slots[2].entry_q[9]), timed against the 40% test
-budget. Whether the port margin's hold buffers lie on it was not
-read. Every project step passed on the same database:
-scan flush through 16 chains of 19,402 flops with the per-walk bit on
-one of them, the reset X check on RTL and netlist (after commit
-4f9dbd2), the TAP and BIST bench with 31 checks, the spare check, the
-IR report and its cases, and the view checks.
-
 1.4 Views
 ---------
 
-views/ holds run 31's views, with the IR report and drop map (database
-SHA-256 7cf580064b2c637b49bc854e116859ed8266c802be677d0b3846e267d66a11c9).
-The three Liberty models, the GDS, the netlist, the parasitics and the
-IR report are new. The abstract, the SDC files, the pin order and the
-bumps equal release 1.3.1's.
+views/ holds the views kept in commit 3101054, which were written from
+run 30's base database and not from an ECO stage's. They are not the
+views of any layout that main builds.
 
 1.5 Listed misses and open items
 --------------------------------
 
-* The port register skew in capture mode (section 1.3).
-* The release run, ``make signoff`` in one go in a fresh clone of main
-  with these views, has not been made. Run 31's database comes from the
-  ECO stage of commit 89a24b2 on the base that run 30 built from
-  0b236c8, in two clones whose RTL and flow equal main's.
-* Run 30's project checks did not run, and run 31's first failed on the
-  reset X check, whose Icarus build stopped on the walker's concurrent
-  assertion. The script now builds with Icarus's supported assertions
-  (commit 4f9dbd2), and the project checks passed on run 31's database
-  afterwards, not in one go with the signoff run.
+* The release run of 1.4, with the buffers of commit c135353, views
+  made with ``VARIANT=eco`` from the same layout, and the tag.
+* Nothing checks that kept views come from the variant that
+  signoff/mre.toml judges.
+* Why the base's hold repair put 454 ps of delay cells at SS on
+  scan_in[4]'s path, which keeps 163 ps of hold at FF, was not read.
 * Every ECO route strips and routes again the 169 clock trunk nets with
   a non-default rule, which moves clock arrivals; the Vt step and the
   port margin buy the hold back, and the cause is not fixed. The gated

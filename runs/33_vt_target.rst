@@ -17,7 +17,9 @@ The stage ran from 11:04 to 11:53 and the views to 12:01. ``signoff
 run signoff/mre.toml --only slack,clocks`` on 6 jobs judged its
 database from 11:55, beside the first stages of run 34 and a CI run.
 The views' manifest was written again with the run's name (``manifest.py
-write --run 33``) and the views were kept in commit 3101054.
+write --run 33``) and the views were kept in commit 3101054. Those views
+are not run 33's: ``make views`` was given no ``VARIANT=eco`` and wrote
+them from the base database (runs/34_release.rst, section 2).
 
 Commit 7913eb9 changes only the Vt step after the route: it acts on
 setup paths under ECO_SETUP_TARGET, 5 ps at the slow corner, in place

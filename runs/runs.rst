@@ -56,6 +56,7 @@ own record, named in the last column.
    31   ECO again, signoff run +4.8 ps   0          +2.5 ps  n/a      0     16,027 um2 31_eco_port_hold.rst
    32   ECO again, slack only  -0.6 ps   -0.0006 ns +2.1 ps  n/a      0     n/a        32_scan_ends.rst
    33   ECO again, slack only  +9.1 ps   0          +2.1 ps  n/a      0     n/a        33_vt_target.rst
+   34   ECO, release run       +9.1 ps   0          +2.1 ps  0        0     16,027 um2 34_release.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -176,3 +177,9 @@ Runs 32 and 33 are the ECO stage again on run 30's base database, of
 commits 705647f (the scan-end step) and 7913eb9 (the Vt step's setup
 target), each judged with ``signoff run --only slack,clocks``; their
 rows give those runs' setup at SS and hold at FF.
+
+Run 34 is ``make signoff`` in a fresh clone of 3101054, in one go, the
+release run of 1.4. Its layout equals run 33's; its signoff run failed
+electrical (slew on chain 12's new scan links) and rebuilt (views kept
+from the base database by mistake), and its row gives that run's
+figures.

@@ -26,21 +26,20 @@ Main holds release 1.4, which is not yet released or tagged: its RTL
 carries the root_mismatch change of release 1.3 and a mend of the BIST
 request across a core reset, and `make signoff` builds one layout from
 it and judges it with signoff/mre.toml (Rennes-MRE release notes,
-section 1). Run 30 (`make signoff` of commit 0b236c8 in a fresh clone)
-built the layout's base to its GDS in 1 h 51 min. Runs 31 to 33 made
-the ECO stage again on run 30's base database
-(runs/30_first_build.rst to runs/33_vt_target.rst). Run 31's database
-passed 29 checks of `signoff run --release` and every project step,
-and failed one, the port register skew in capture mode (74.0 ps
-against 50 ps on the flop at the end of scan chain 12). The ECO stage
-now moves such chain ends onto flops near the port registers' mean
-(run 32: 29.6 ps), and its Vt step acts on setup paths under 5 ps (run
-33: setup +9.1 ps at SS, hold +2.1 ps at FF). Run 33's database was
-judged for slack and clocks only, and both passed. Release 1.4's
-release run, `make signoff` in one go in a fresh clone, has not been
-completed. The block is signed off as release 1.3.1 (tag v1.3.1,
-commit b791cfd). The table gives run 31's figures, judged at commit
-9efa4e0, with the setup, hold and port skew rows of run 33.
+section 1). Run 30 built the base, and runs 31 to 33 made the ECO
+stage again on it (runs/30_first_build.rst to runs/33_vt_target.rst):
+the stage now moves scan chain ends near the port registers' mean
+clock arrival (run 31 missed the port register skew in capture mode,
+74.0 ps against 50), and its Vt step acts on setup paths under 5 ps.
+Run 34, the release run (`make signoff` of commit 3101054 in one go in
+a fresh clone), ended in SIGNOFF FAIL on two checks, with 28 passing
+and every project step passing (runs/34_release.rst): electrical, with
+371 ps of slew at SS against 320 on chain 12's two new scan links, and
+rebuilt, because the views kept in 3101054 were written from the base
+database by mistake. Commit c135353 buffers such long scan links; its
+layout has not been judged. The block is signed off as release 1.3.1
+(tag v1.3.1, commit b791cfd). The table gives run 34's figures, judged
+at commit 3101054.
 
 Each release stays buildable from its commit, which a clone of main
 holds (tags do not travel with it): release 1.0 is commit 10d8f68, 1.1
@@ -48,16 +47,16 @@ is 3a8874a, 1.2 is 4644352, 1.3 is f0cca44, and 1.3.1 is b791cfd. `git
 checkout b791cfd`, then `make signoff`, rebuilds release 1.2's base and
 release 1.3.1's metal-only change on it.
 
-| Target | Limit | Result (run 31; setup, hold and port skew of run 33) | Source |
+| Target | Limit | Result (run 34) | Source |
 |---|---|---|---|
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
-| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,618 synthesized; 108,372 routed (96,756 logic, 5,609 hold, 3,932 clock, 2,075 spare) | signoff size; final checks |
+| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,618 synthesized; 108,373 routed (96,756 logic, 5,610 hold, 3,932 clock, 2,075 spare) | signoff size; final checks |
 | Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.5% with the macros | signoff goals; final checks |
 | Setup, all modes and corners | not negative | +9.1 ps at SS (1.3.1: +5.0), +115.8 ps at TT, +157.3 ps at FF | signoff slack |
 | Hold, all modes and corners | not negative | +2.1 ps at FF (1.3.1: +1.7), +7.6 ps at TT, +8.6 ps at SS | signoff slack |
-| Slew, capacitance | Liberty and SDC limits | pass | signoff electrical |
-| Clock slew at TT | at most 60 ps | 43.1 ps | signoff clocks |
+| Slew, capacitance | Liberty and SDC limits | **missed**: 371 ps of slew at SS against 320 on 8 pins of chain 12's new scan links | signoff electrical |
+| Clock slew at TT | at most 60 ps | 43.0 ps | signoff clocks |
 | Port register skew | at most 50 ps | 29.6 ps at SS in every mode but shift (run 31: 74.0 ps in capture, missed; 1.3.1: 40.9 ps) | signoff clocks |
 | SLVT share | at most 35% of cells | 4.8% | final checks |
 | Detailed route | no marker | none | signoff routing |
@@ -65,7 +64,7 @@ release 1.3.1's metal-only change on it.
 | Static IR at the workload | at most 2.4% | 1.82% (worst rail) | signoff ir |
 | Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.52%, VSS 1.99% at 153.8 mW (Liberty plus specified macro power); specified alone 1.48% (VSS) at 100.6 mW | make ir-report |
 | Spare cells | every logic cell within 30 um of a free spare of each kind | 2,075 free in 83 modules, worst 27.8 um | make spare-check |
-| Timing model against the routed block | within 2% of the period | 4.7 ps (0.47%); every port budget met | make check-views |
+| Timing model against the routed block | within 2% of the period | not read for run 34 when this was written; run 31: 4.7 ps (0.47%), every port budget met | make check-views |
 | RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches | signoff coverage |
 | Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control | signoff mutants |
 
@@ -116,12 +115,17 @@ Closed:
 
 Open:
 
-* Release 1.4's release run: `make signoff` in one go in a fresh clone
-  of main, and the tag. Run 33's database comes from the ECO stage of
-  7913eb9 on run 30's base of 0b236c8, two clones whose RTL and flow
-  up to the ECO stage equal main's, and was judged for slack and clocks
-  only.
-* Margins stay thin: setup +9.1 ps at SS, hold +2.1 ps at FF (run 33).
+* Release 1.4's release run: run 34 failed electrical (slew on chain
+  12's new scan links, 371 ps at SS against 320) and rebuilt (views
+  kept from the base database). Commit c135353 buffers scan links that
+  reach over 20 um; its layout, views made with `VARIANT=eco`, a new
+  release run in one go and the tag are still to come.
+* views/ holds the views kept in commit 3101054, which were written
+  from run 30's base database, not from an ECO stage: they match no
+  layout that main builds. Nothing checks that kept views come from the
+  variant that signoff/mre.toml judges.
+* Margins stay thin: setup +9.1 ps at SS, hold +2.1 ps at FF (runs 33
+  and 34).
   Why the base's hold repair put 454 ps of delay cells at SS on
   scan_in[4]'s path, which keeps 163 ps of hold at FF, was not read
   (runs/32_scan_ends.rst). Every
