@@ -224,6 +224,7 @@ ci-cases:
 	tests/cases/stage_check/run.sh $(CI_ODB)
 	tests/cases/register_names/run.sh $(RESULTS)/1_2_yosys.v
 	tests/cases/gds_dates_truncated/run.sh $(CURDIR)/build/checks/gds_dates_truncated
+	tests/cases/views_variant/run.sh $(CURDIR)/build/checks/views_variant
 	tests/cases/view_order/run.sh $(CURDIR)/build/checks/view_order_small \
 	  tests/cases/view_order/small.lib tests/cases/view_order/small.lef \
 	  tests/cases/view_order/small_pins.csv tests/cases/view_order/small_bumps.csv
@@ -342,11 +343,13 @@ views: $(VIEWS_FROM)/6_final.odb
 	$(PYTHON) flow/scripts/manifest.py write --views $(VIEWS) --source $(VIEWS_FROM) --run '$(RUN)'
 
 # The small views and the manifest go to views/ for a commit. The layout,
-# netlist and parasitics stay in the build, named by their checksums.
-KEEP_TO ?= views
+# netlist and parasitics stay in the build, named by their checksums. Only
+# views of KEEP_VARIANT, the variant that signoff/mre.toml judges, are kept.
+KEEP_TO      ?= views
+KEEP_VARIANT ?= eco
 
 views-keep:
-	$(PYTHON) flow/scripts/manifest.py keep --views $(VIEWS) --to $(KEEP_TO)
+	$(PYTHON) flow/scripts/manifest.py keep --views $(VIEWS) --to $(KEEP_TO) --variant $(KEEP_VARIANT)
 
 # =============================================================================
 # Checks of the hand-off views

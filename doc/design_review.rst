@@ -764,5 +764,7 @@ recorded under runs/.
        commit 3101054 from the base database, and rebuilt failed in the
        release run (run 34). No step checks that kept views come from
        the judged variant.
-     - Views are made with ``VARIANT=eco``; a check in ``make
-       views-keep`` is not written yet.
+     - The manifest names the variant of its database, and ``make
+       views-keep`` keeps only views of the judged variant
+       (KEEP_VARIANT, eco). tests/cases/views_variant, in CI, fails
+       when that test is taken out.

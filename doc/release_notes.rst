@@ -130,8 +130,9 @@ views of any layout that main builds.
 
 * The release run of 1.4, with the buffers of commit c135353, views
   made with ``VARIANT=eco`` from the same layout, and the tag.
-* Nothing checks that kept views come from the variant that
-  signoff/mre.toml judges.
+* views/ still holds the views of commit 3101054 (section 1.4).
+  ``make views-keep`` now refuses views whose manifest names another
+  variant than the judged one (tests/cases/views_variant).
 * Why the base's hold repair put 454 ps of delay cells at SS on
   scan_in[4]'s path, which keeps 163 ps of hold at FF, was not read.
 * Every ECO route strips and routes again the 169 clock trunk nets with

@@ -83,6 +83,7 @@ def write(args):
         f"commit          = {quoted(head)}",
         f"sources         = {quoted(sources)}",
         f"database_sha256 = {quoted(sha256(database))}",
+        f"variant         = {quoted(pathlib.Path(args.source).resolve().name)}",
     ]
 
     files = sorted(path for path in views.rglob("*") if path.is_file() and path.name != "manifest.toml")
@@ -118,6 +119,11 @@ def keep(args):
         sys.exit("manifest: FAIL, the views name no run; build them with make views RUN=...")
     if manifest.get("sources") != "clean":
         sys.exit("manifest: FAIL, the views were built from a modified checkout, so no commit can rebuild them")
+    # In run 33 views made without VARIANT=eco came from the base database
+    # and were kept; only the release run's rebuilt check found it.
+    if manifest.get("variant") != args.variant:
+        sys.exit(f"manifest: FAIL, the views come from variant {manifest.get('variant', 'not named')}, "
+                 f"not from {args.variant}, the variant that sign-off judges")
 
     kept = [entry for entry in manifest["file"] if entry["kept"]]
     for entry in kept:
@@ -143,6 +149,7 @@ def main():
     keeping = commands.add_parser("keep")
     keeping.add_argument("--views", required=True)
     keeping.add_argument("--to", required=True)
+    keeping.add_argument("--variant", required=True, help="the variant that sign-off judges")
     args = parser.parse_args()
     {"write": write, "keep": keep}[args.command](args)
 

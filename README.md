@@ -122,8 +122,9 @@ Open:
   release run in one go and the tag are still to come.
 * views/ holds the views kept in commit 3101054, which were written
   from run 30's base database, not from an ECO stage: they match no
-  layout that main builds. Nothing checks that kept views come from the
-  variant that signoff/mre.toml judges.
+  layout that main builds. `make views-keep` now keeps only views whose
+  manifest names the variant that signoff/mre.toml judges (`eco`), with
+  a failing case in CI (tests/cases/views_variant).
 * Margins stay thin: setup +9.1 ps at SS, hold +2.1 ps at FF (runs 33
   and 34).
   Why the base's hold repair put 454 ps of delay cells at SS on
@@ -191,7 +192,7 @@ Other targets:
 | `make spare-check`, `spare-picture` | The spare check and its failing cases on the final database, and the picture of the spare modules |
 | `make clock-slew` | Register clock pin slew after the tree, slow corner, placement parasitics |
 | `make views` | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode, pin order and bumps into build/views, with a manifest of checksums; `VIEWS_FROM=` another run's results folder, `RUN=` its name |
-| `make views-keep` | Copies the small views and the manifest into views/ for a commit |
+| `make views-keep` | Copies the small views and the manifest into views/ for a commit, only views of the judged variant (`KEEP_VARIANT`, `eco`) |
 | `make check-views` | The abstract against the pin order and bumps, the SS model against the routed block's port timing, the fixed order of every view, and their failing cases |
 | `make routed-picture` | Picture of the routed GDS |
 | `make signoff` | Builds the block (variant `eco`) where it is missing, then judges it: its views, `signoff run` on 8 jobs (`SIGNOFF_JOBS`) beside the final checks, project checks and spare check, then the IR report at 1.25 times the workload power with its cases (`make ir-cases`) and the view checks |
