@@ -11,7 +11,9 @@ Run 34: release run of 1.4, failed
 ======
 
 Run 34 is ``make signoff RUN=34`` in a fresh clone of commit 3101054,
-beside the locked limits, in one go, with HOME unset, from 12:03. A CI
+beside the locked limits, in one go, with HOME unset, from 12:03 to
+15:48 (3 h 45 min), and it ended with 6 of its 7 steps passing
+(runs/34_signoff.txt). A CI
 run of the same commit ran beside its first stages (12:04 to 12:29, 5
 of 5 steps passed), and run 33's judgement of slack and clocks ran
 until 12:39. Run 35, an ECO stage in another clone, started at 15:20
@@ -81,10 +83,10 @@ TT, as in run 33. Power is 123.08 mW, the IR drop at the workload
                                BIST bench, and their cases
    spare check    pass         2,075 free in 83 modules, worst 27.8 um (and2)
    ir report      pass         hand-off VDD 1.52%, VSS 1.99%
+   ir cases       pass, 3 of 3 after the signoff run
+   view checks    pass, 4 of 4 model against the block +4.7 ps at most on clk
+                               ports (0.47%), checked on run 34's own views
    ============== ============ =====================================================
-
-The IR cases and the view checks had not ended when this record was
-written.
 
 4. Not run or open
 ==================
