@@ -129,7 +129,10 @@ views of any layout that main builds.
 --------------------------------
 
 * The release run of 1.4, with the buffers of commit c135353, views
-  made with ``VARIANT=eco`` from the same layout, and the tag.
+  made with ``VARIANT=eco`` from the same layout, and the tag. The
+  first ECO stage with the buffers (run 35) kept one M2 short in its
+  incremental route and fell back to a full route, which had not ended
+  when this was written.
 * views/ still holds the views of commit 3101054 (section 1.4).
   ``make views-keep`` now refuses views whose manifest names another
   variant than the judged one (tests/cases/views_variant).

@@ -57,6 +57,7 @@ own record, named in the last column.
    32   ECO again, slack only  -0.6 ps   -0.0006 ns +2.1 ps  n/a      0     n/a        32_scan_ends.rst
    33   ECO again, slack only  +9.1 ps   0          +2.1 ps  n/a      0     n/a        33_vt_target.rst
    34   ECO, release run       +9.1 ps   0          +2.1 ps  0        0     16,027 um2 34_release.rst
+   35   ECO route, stopped     n/a       n/a        n/a      n/a      1     n/a        35_scan_link_buffers.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -183,3 +184,8 @@ release run of 1.4. Its layout equals run 33's; its signoff run failed
 electrical (slew on chain 12's new scan links) and rebuilt (views kept
 from the base database by mistake), and its row gives that run's
 figures.
+
+Run 35 is the ECO stage of c135353 (buffered scan links) on run 30's
+base database; its incremental route kept one M2 short until its bound,
+and its full route had not ended when this record was written. Its DRC
+column gives that short.

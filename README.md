@@ -37,7 +37,8 @@ and every project step passing (runs/34_release.rst): electrical, with
 371 ps of slew at SS against 320 on chain 12's two new scan links, and
 rebuilt, because the views kept in 3101054 were written from the base
 database by mistake. Commit c135353 buffers such long scan links; its
-layout has not been judged. The block is signed off as release 1.3.1
+first ECO stage (run 35) had not ended when this was written, and no
+layout with the buffers has been judged. The block is signed off as release 1.3.1
 (tag v1.3.1, commit b791cfd). The table gives run 34's figures, judged
 at commit 3101054.
 
@@ -118,8 +119,12 @@ Open:
 * Release 1.4's release run: run 34 failed electrical (slew on chain
   12's new scan links, 371 ps at SS against 320) and rebuilt (views
   kept from the base database). Commit c135353 buffers scan links that
-  reach over 20 um; its layout, views made with `VARIANT=eco`, a new
-  release run in one go and the tag are still to come.
+  reach over 20 um. Its first ECO stage (run 35) kept one M2 short in
+  its incremental route until the 45-minute bound and fell back to a
+  full route, which had not ended when this was written
+  (runs/35_scan_link_buffers.rst). A judged layout with the buffers,
+  its views made with `VARIANT=eco`, a new release run in one go and
+  the tag are still to come.
 * views/ holds the views kept in commit 3101054, which were written
   from run 30's base database, not from an ECO stage: they match no
   layout that main builds. `make views-keep` now keeps only views whose
