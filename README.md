@@ -180,8 +180,8 @@ mutants through `signoff`, the flow through global placement with the
 macro, supply and floorplan checks, `signoff run --early` on the placed
 database and the check cases, and ends with a line counting passed and
 failed steps. `.ci/run` with an empty HOME, in a fresh clone of commit
-3101054 (release 1.4's RTL, flow and run 33's views), passed all five
-steps in 25 minutes on this machine, beside run 34's first stages. `.ci/run` installs
+90bb306 (the scripts of main, with the views variant case), passed all
+five steps in 28 minutes on this machine, beside run 35. `.ci/run` installs
 pytest if needed and calls it.
 
 Other targets:
