@@ -47,6 +47,6 @@ at 16:09. Where the short lies was not read.
 ==================
 
 * The full route, the Vt step, the views and any judgement of run 35
-  had not ended when this record was written, and the session's end
-  stops them. The next run makes the stage again.
+  had not ended when this record was written, and were not kept. The
+  stage is to be made again in a later run.
 * The place of the M2 short, and whether the new buffers cause it.
