@@ -41,8 +41,8 @@ iterations and to one short on M2 in the 7th, which it kept through
 the 15th; the stage stopped it at its 45-minute bound. Run 33's route
 of 1,338 nets had ended with no marker in 32 min. The fallback, a full
 route of the block in a new session from the edited database, started
-at 16:09; at 16:53 it had 4,061 violations after its 2nd optimization
-iteration (45,582 after the first). Where the short lies was not read.
+at 16:09; its iterations 0 to 2 left 45,582, 6,286 and 4,061
+violations, the last at 16:53. Where the short lies was not read.
 
 3. Not run or open
 ==================
