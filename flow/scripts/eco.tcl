@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 source $::env(FLOW_DIR)/scripts/join_marked.tcl
+source $::env(FLOW_DIR)/scripts/kept_wires.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -213,6 +214,15 @@ foreach inst [concat $changed $neighbours] {
     }
   }
 }
+# So is every net whose kept wire runs over a changed cell on M1 or M2
+# (kept_wires.tcl), which would block that cell's pins
+set crossing 0
+foreach net [wires_over_cells $block $changed] {
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr crossing
+  }
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -221,7 +231,7 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts "eco: [llength $neighbours] cells beside them, [dict size $touched] nets to route again, $destroyed wires removed"
+puts "eco: [llength $neighbours] cells beside them, $crossing more nets whose wires cross a changed cell, [dict size $touched] nets to route again, $destroyed wires removed"
 
 global_route -end_incremental
 elapsed "incremental global route"

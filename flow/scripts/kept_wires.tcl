@@ -2,8 +2,8 @@
 # kept_wires.tcl    Routed wires that an incremental detailed route cannot keep
 # =============================================================================
 
-# Sourced by eco_route.tcl (the ECO stage) and metal_eco.tcl (metal-only
-# ECOs). The detailed router reads every kept wire back from the database,
+# Sourced by eco.tcl and eco_route.tcl (the ECO stage) and by metal_eco.tcl
+# (metal-only ECOs). The detailed router reads every kept wire back from the database,
 # and two kinds of wire then stop it or leave markers that it does not
 # mend, so the nets that carry them lose their wires and are routed again.
 #
@@ -213,4 +213,88 @@ proc block_geometry {block} {
     }
   }
   return $geometry
+}
+
+# Nets whose kept wires cross a changed cell low enough to block its pins:
+# a segment on M1 or M2, or a via whose bottom layer is M1 or M2, that
+# overlaps the cell's outline. The ECO stage routes those nets again with
+# the changed cells' own nets. Neither the cells beside a changed cell nor
+# the nets on them cover such a wire, whose pins may lie far away: in run
+# 35 an M2 wire of net14686, whose nearest pin was 4 um off, ran over the
+# output pin of scan_end_buffer23747, and the incremental route, which
+# cannot move a net that keeps its wire, left a short there from its
+# seventh iteration until it was stopped at the 45-minute bound. Returns
+# the nets, each once.
+proc wires_over_cells {block insts} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $dbu}]
+  set bins [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins "$x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[dict size $bins] == 0} {
+    return {}
+  }
+  set low {}
+  foreach name {M1 M2} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer == "NULL"} {
+      utl::error FLW 954 "the technology has no layer $name"
+    }
+    lappend low $layer
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] == "NULL"} {
+      continue
+    }
+    $paths begin [$net getWire]
+    set over 0
+    while {!$over && [$paths getNextPath $path]} {
+      while {!$over && [$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via == "NULL"} {
+            set via [$shape getVia]
+          }
+          if {$via == "NULL" || [lsearch -exact $low [$via getBottomLayer]] < 0} {
+            continue
+          }
+        } elseif {[lsearch -exact $low [$shape getTechLayer]] < 0} {
+          continue
+        }
+        set x_min [$shape xMin]
+        set y_min [$shape yMin]
+        set x_max [$shape xMax]
+        set y_max [$shape yMax]
+        for {set x [expr {$x_min / $bin}]} {!$over && $x <= $x_max / $bin} {incr x} {
+          for {set y [expr {$y_min / $bin}]} {!$over && $y <= $y_max / $bin} {incr y} {
+            if {![dict exists $bins "$x $y"]} {
+              continue
+            }
+            foreach box [dict get $bins "$x $y"] {
+              lassign $box cx_min cy_min cx_max cy_max
+              if {$x_min < $cx_max && $x_max > $cx_min && $y_min < $cy_max && $y_max > $cy_min} {
+                set over 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$over} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
