@@ -311,9 +311,14 @@ On an idle block with egr_ready high, the first beat of the first copy
 (egr_valid and egr_sop high) is presented at most 14 cycles after the
 cycle in which the packet's first beat is on the ingress ports. The
 limit holds with the packet's beats in consecutive cycles. A second
-beat that comes later delays a fragmented leg whose headers end past
-byte 63 by more than the gap, because the leg then waits for the next
-status check of its cursor.
+beat that comes one cycle late delays no copy. One that comes g cycles
+late, with g of 2 or more, delays the first copy of a fragmented leg
+whose headers end past byte 63 (IHL of 13 to 15), because the leg then
+waits for a status check of its cursor that finds the second cell
+written: that copy is presented at least g + 14 cycles after the first
+beat, and at most g + 14 or CURSORS + 16 cycles after it, whichever is
+larger. CURSORS is the block's number of fragment cursors, from 8 to
+24, and 8 in this build, so that the bound is 24 cycles for g up to 10.
 
 The egress bus sends one beat per cycle while frames are ready and
 egr_ready is high, except for one buffer-read cycle per frame for its

@@ -71,10 +71,18 @@ database by mistake (runs/34_release.rst). 1.4 is therefore not tagged
   open or gave wrongly, in place (commit e9d910c). Two of the requested
   wordings were not written as asked, because simulation showed the
   block doing otherwise: a later second beat delays a fragmented leg
-  whose headers end past byte 63 by more than the gap (measured: a
-  beat 2, 3 and 6 cycles late added 4, 9 and 11 cycles), and a zero-leg
-  packet that arrives in the 16-cycle drain can be released before the
-  check, so that the run then goes ahead.
+  whose headers end past byte 63, and a zero-leg packet that arrives
+  in the 16-cycle drain can be released before the check, so that the
+  run then goes ahead.
+* Interface specification, section 3.7, gives the first-copy bound with
+  a late second beat, which it left open: none for a beat one cycle
+  late, and for one g cycles late (g of 2 or more) at least g + 14 and
+  at most g + 14 or CURSORS + 16 cycles, whichever is larger, for a
+  fragmented leg of IHL 13 to 15. The bound comes from the cursor
+  table's status probe (block specification, section 6.2, which now
+  gives the cycle). It was checked against first-copy cycles measured
+  at g of 0 to 32 with CURSORS of 8, 16 and 24; this change ran no
+  simulation.
 
 1.2 Testbench
 -------------

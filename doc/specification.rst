@@ -539,7 +539,19 @@ packets (FIGURE first_copy_latency_cycles).
 
 A long header reads its two cells in cycle 7 as one pair, so the
 schedule holds for every IHL while the packet's beats come in
-consecutive cycles. Each step assumes that a macro access closes in one
+consecutive cycles. A second cell shows in the packet status three
+cycles after its beat is on the ports, so a second beat one cycle late
+is still seen in cycle 5. With it g cycles late (g of 2 or more), a
+fragmented leg of IHL 13 to 15 finds one cell in cycle 5 and waits in
+the cursor table for a status probe of its packet. The probe scan
+reaches the leg's cursor in a cycle t from 6 to CURSORS + 5, and from
+cycle t + 1 the probe looks up that packet in every cycle, because it
+keeps its packet while the scan passes free cursors (from cycle 6, if it
+already held the packet's number). The leg is picked two cycles after
+the first lookup in cycle g + 4 or later, so the first beat comes in
+cycle max(g + 4, t + 1) + 10: between g + 14 and max(g + 14,
+CURSORS + 16).
+Each step assumes that a macro access closes in one
 cycle, which rests on the typical-only SRAM views.
 
 6.3 Throughput at peak load

@@ -140,10 +140,9 @@ Open:
   margin buy the hold back, and the cause is not fixed.
 * Clock arrival spread: the gated branch of ingress slot 0 is built
   over two channels, and cloning its gate is not done.
-* Two wordings asked for the interface specification were not written
-  as asked, because simulation showed the block doing otherwise (a late
-  second beat, and a zero-leg packet in the BIST drain; release notes,
-  section 1.1).
+* One wording asked for the interface specification was not written
+  as asked, because simulation showed the block doing otherwise (a
+  zero-leg packet in the BIST drain; release notes, section 1.1).
 * The walker's root_mismatch assertion fires in the first nanosecond of
   an RTL run of the TAP bench from random register values, before any
   reset; the TAP bench of `make signoff` runs on the netlist, which has
