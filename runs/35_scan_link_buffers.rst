@@ -50,4 +50,5 @@ violations, the last at 16:53. Where the short lies was not read.
 * The full route, the Vt step, the views and any judgement of run 35
   had not ended when this record was written, and were not kept. The
   stage is to be made again in a later run.
-* The place of the M2 short, and whether the new buffers cause it.
+* The place of the M2 short, and whether the new buffers cause it
+  (read in runs/36_scan_link_route.rst, section 1).

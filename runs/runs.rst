@@ -58,6 +58,7 @@ own record, named in the last column.
    33   ECO again, slack only  +9.1 ps   0          +2.1 ps  n/a      0     n/a        33_vt_target.rst
    34   ECO, release run       +9.1 ps   0          +2.1 ps  0        0     16,027 um2 34_release.rst
    35   ECO route, stopped     n/a       n/a        n/a      n/a      1     n/a        35_scan_link_buffers.rst
+   36   ECO again, 4 checks    +9.3 ps   0          +2.1 ps  n/a      0     n/a        36_scan_link_route.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -189,3 +190,9 @@ Run 35 is the ECO stage of c135353 (buffered scan links) on run 30's
 base database; its incremental route kept one M2 short until its bound,
 and its full route had not ended when this record was written. Its DRC
 column gives that short.
+
+Run 36 is the ECO stage of 21d409f on run 30's base database, which
+also routes again the nets whose kept wires cross a changed cell, with
+chain 12's links buffered; its incremental route ended with no marker,
+and ``signoff run --only electrical,slack,clocks,routing`` passed. Its
+row gives that run's setup at SS and hold at FF.
