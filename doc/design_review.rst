@@ -718,10 +718,10 @@ plan.
 11. Misses of release 1.4's layout
 ==================================
 
-Release 1.4's layout (runs 30 to 34) met the causes below. The runs are
+Release 1.4's layout (runs 30 to 36) met the causes below. The runs are
 recorded under runs/.
 
-.. list-table:: Causes found in runs 31, 32 and 34
+.. list-table:: Causes found in runs 31, 32, 34 and 35
    :header-rows: 1
    :widths: 14 43 43
 
@@ -758,7 +758,19 @@ recorded under runs/.
        output, with wire load models. Sign-off read 371 ps at SS
        against 320 on 8 pins (run 34).
      - A new scan link that reaches over 20 um from its driver gets a
-       BUFx4f beside that driver (commit c135353, run 35).
+       BUFx4f beside that driver (commit c135353, run 35). Run 36 read
+       298.8 ps at SS, on another pin.
+   * - route
+     - The ECO stage routes again the nets on changed cells and on the
+       cells beside them, and the others keep their wires, which the
+       incremental route cannot move. An M2 wire of net14686, whose
+       nearest pin lay 4 um away, ran over the output pin of chain
+       12's new link buffer, and the route kept that short until its
+       45-minute bound (run 35).
+     - The stage also routes again every net whose kept wire crosses a
+       changed cell with an M1 or M2 segment or a via on M1 or M2
+       (wires_over_cells, flow/scripts/kept_wires.tcl). Run 36 added
+       28 such nets and routed clean in 24 min.
    * - views
      - ``make views`` without ``VARIANT=eco`` wrote the kept views of
        commit 3101054 from the base database, and rebuilt failed in the

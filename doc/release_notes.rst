@@ -7,20 +7,22 @@
 Rennes-MRE release notes
 ==========================
 
-1. Release 1.4 (not yet released)
-=================================
+1. Release 1.4
+==============
 
 Release 1.4 is a new layout of the block, built from RTL that holds the
 root_mismatch change of release 1.3 and a mend of the BIST request
 across a core reset. Its layout is built and judged by ``make signoff``
 with signoff/mre.toml alone. No target, budget, derate, margin, outline
-or pin order is eased. Run 30 built the base, and runs 31 to 33 made
-the ECO stage again on it with three fixes (runs/30_first_build.rst to
-runs/33_vt_target.rst). Run 34, the release run (``make signoff`` of
-commit 3101054 in one go in a fresh clone), failed two checks: the slew
-on two new scan links, and rebuilt, against views kept from the base
-database by mistake (runs/34_release.rst). 1.4 is therefore not tagged
-(section 1.5).
+or pin order is eased. Run 30 built the base, and runs 31 to 36 made
+the ECO stage again on it with four fixes (runs/30_first_build.rst to
+runs/36_scan_link_route.rst). Run 34, a first release run, failed two
+checks (runs/34_release.rst). Run 37, the release run (``make
+signoff`` of commit 6092d1a in one go in a fresh clone, beside the
+locked limits, with HOME unset), ended in SIGNOFF PASS with every
+project step passing, in 3 h 02 min (runs/37_release.rst). Release 1.4
+is tagged v1.4, on the commit that adds run 37's views and record and
+this section to 6092d1a; its design files equal 6092d1a's.
 
 1.1 Changes and their reasons
 -----------------------------
@@ -62,7 +64,15 @@ database by mistake (runs/34_release.rst). 1.4 is therefore not tagged
   section 8.3). In capture mode a chain's end flop is a port register,
   and run 31 ended chain 12 on a flop 74.0 ps after the mean at SS.
   Runs 32 to 34 moved chains 8, 9 and 12 and read 29.6 ps; the buffer
-  came after run 34's slew miss and was first made by run 35.
+  came after run 34's slew miss (371 ps at SS against 320) and was
+  first made by run 35. Run 37 read 298.8 ps at SS on another pin.
+* The ECO stage also routes again every net whose kept wire crosses a
+  new, resized or moved cell on M1 or M2 (wires_over_cells in
+  flow/scripts/kept_wires.tcl). In run 35 a kept M2 wire over the
+  output pin of chain 12's new link buffer left a short that the
+  incremental route, which cannot move kept wires, held until its
+  45-minute bound. Runs 36 and 37 added 28 such nets and routed clean
+  in 24 min.
 * The Vt step after the ECO route acts on setup paths under 5 ps at
   the slow corner (ECO_SETUP_TARGET), not under 0 ps, because sign-off
   read the worst path up to 2.9 ps below the route session's
@@ -102,54 +112,59 @@ The twelve runs take 2.3 s on the RTL. Coverage is 99.2% of lines and
 1.3 Results
 -----------
 
-Run 34's database (the layout of runs 33 and 34, without the buffers of
-commit c135353) was judged by its ``make signoff``: 28 checks passed,
-and electrical and rebuilt failed (runs/34_release.rst). Every project
-step passed.
+Run 37's database was judged by its ``make signoff``: 30 checks
+passed, and frozen, antenna, levels and faults had nothing to judge.
+Every project step passed (runs/37_release.rst, runs/37_signoff.txt).
 
-.. table:: Sign-off figures of run 34 against release 1.3.1
+.. table:: Sign-off figures of run 37 against release 1.3.1
 
    =========================== ============== ==============
-   Figure                      Run 34         1.3.1 (run 29)
+   Figure                      Run 37         1.3.1 (run 29)
    =========================== ============== ==============
-   Setup at SS                 +9.1 ps        +5.0 ps
+   Setup at SS                 +9.3 ps        +5.0 ps
    Hold at FF                  +2.1 ps        +1.7 ps
-   Port register skew          29.6 ps        40.9 ps
-   Clock slew at TT            43.0 ps        43.2 ps
-   Slew at SS                  371 ps on 8    pass
-                               pins, missed
-   Cells                       108,373        109,228
+   Port register skew          29.7 ps        40.9 ps
+   Clock slew at TT            43.1 ps        43.2 ps
+   Worst slew at SS            298.8 ps       pass
+   Cells                       108,375        109,228
    Hold cells                  5,610          5,696
    Clock cells                 3,932          3,908
    SLVT share                  4.8%           5.8%
    Power at TT                 123.1 mW       123.9 mW
-   Hand-off IR, VDD and VSS    1.52%, 1.99%   1.55%, 2.00%
+   IR drop at the workload     1.82%          1.83%
+   Hand-off IR, VDD and VSS    1.51%, 1.99%   1.55%, 2.00%
    =========================== ============== ==============
+
+The layout differs from release 1.3.1's in every cell placement, since
+the RTL changed; the floorplan, pins, bumps, grid and spare modules are
+those of release 1.2. Run 34's figures, before the buffers, were the
+same but for the slew (371 ps at SS on 8 pins, missed) and 108,373
+cells.
 
 1.4 Views
 ---------
 
-views/ holds the views kept in commit 3101054, which were written from
-run 30's base database and not from an ECO stage's. They are not the
-views of any layout that main builds.
+views/ holds run 37's views: the abstract, the models at SS, TT and FF,
+the SDC of each mode, the pin order, the bumps, and the IR report with
+its picture, with the manifest naming run 37, commit 6092d1a and the
+variant eco. The layout, netlist and parasitics are kept as checksums
+in the manifest alone; ``make views`` rebuilds them from the database.
+The abstract, models, SDC files and CSV views equal run 36's, which
+6092d1a held, and rebuilt passed against them in run 37.
 
 1.5 Listed misses and open items
 --------------------------------
 
-* The release run of 1.4, with the buffers of commit c135353, views
-  made with ``VARIANT=eco`` from the same layout, and the tag. The
-  first ECO stage with the buffers (run 35) kept one M2 short in its
-  incremental route and fell back to a full route, which had not ended
-  when this was written.
-* views/ still holds the views of commit 3101054 (section 1.4).
-  ``make views-keep`` now refuses views whose manifest names another
-  variant than the judged one (tests/cases/views_variant).
+* Margins stay thin: setup +9.3 ps at SS and hold +2.1 ps at FF.
 * Why the base's hold repair put 454 ps of delay cells at SS on
   scan_in[4]'s path, which keeps 163 ps of hold at FF, was not read.
 * Every ECO route strips and routes again the 169 clock trunk nets with
   a non-default rule, which moves clock arrivals; the Vt step and the
   port margin buy the hold back, and the cause is not fixed. The gated
   branch of ingress slot 0 is still built over two channels.
+* The scan-end step buffers a long link; it does not look for a nearer
+  flop in other chains, so chain 12 still runs two links of about
+  111 um, now buffered.
 * The walker's assertion fires in the first nanosecond of an RTL run of
   the TAP bench from random register values, before any reset. The TAP
   bench of ``make signoff`` runs on the netlist, which has none.
@@ -157,6 +172,8 @@ views of any layout that main builds.
   repeated case code in model/make_cases.py.
 * The view order script's limits (section 2.6) carry over, and drc
   still runs on 126 of 630 windows.
+* ``signoff run --release`` on release 1.4's commit is recorded in
+  runs/37_release_check.txt where it was run.
 
 Release 1.3.1 stays buildable from its commit b791cfd (tag v1.3.1), with
 the metal-only change of eco/root_mismatch made by its ``make

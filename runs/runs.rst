@@ -59,6 +59,7 @@ own record, named in the last column.
    34   ECO, release run       +9.1 ps   0          +2.1 ps  0        0     16,027 um2 34_release.rst
    35   ECO route, stopped     n/a       n/a        n/a      n/a      1     n/a        35_scan_link_buffers.rst
    36   ECO again, 4 checks    +9.3 ps   0          +2.1 ps  n/a      0     n/a        36_scan_link_route.rst
+   37   ECO, release run       +9.3 ps   0          +2.1 ps  0        0     16,027 um2 37_release.rst
    ==== ====================== ========= ========== ======== ======== ===== ========== ==========================
 
 Run 01's slack is that of the synthesized netlist with ideal wires. Runs 02
@@ -196,3 +197,8 @@ also routes again the nets whose kept wires cross a changed cell, with
 chain 12's links buffered; its incremental route ended with no marker,
 and ``signoff run --only electrical,slack,clocks,routing`` passed. Its
 row gives that run's setup at SS and hold at FF.
+
+Run 37 is ``make signoff`` in a fresh clone of 6092d1a, in one go, the
+release run of 1.4. Its layout equals run 36's; its signoff run ended
+in SIGNOFF PASS and every project step passed, and its row gives that
+run's figures.

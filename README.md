@@ -10,9 +10,9 @@ their MTU are cut into fragments with the header rewritten per fragment.
 Configuration and readback travel in band. The block is one flat level,
 `mre`, in ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of run 31](runs/routed_r31.png)
+![Routed layout of run 37](runs/routed_r37.png)
 
-The picture shows run 31's ECO database, the layout of release 1.4
+The picture shows run 37's ECO database, the layout of release 1.4
 (M2 to M7 of its GDS). The macro band lies along the north edge (root
 and register files, node group, payload banks, templates from west to
 east), the logic in the south band under the bus pins, and the M6 and
@@ -22,50 +22,46 @@ stand where they stood in run 22's layout (runs/spares_r22.png).
 
 ## Targets and results
 
-Main holds release 1.4, which is not yet released or tagged: its RTL
-carries the root_mismatch change of release 1.3 and a mend of the BIST
-request across a core reset, and `make signoff` builds one layout from
-it and judges it with signoff/mre.toml (Rennes-MRE release notes,
-section 1). Run 30 built the base, and runs 31 to 33 made the ECO
-stage again on it (runs/30_first_build.rst to runs/33_vt_target.rst):
-the stage now moves scan chain ends near the port registers' mean
-clock arrival (run 31 missed the port register skew in capture mode,
-74.0 ps against 50), and its Vt step acts on setup paths under 5 ps.
-Run 34, the release run (`make signoff` of commit 3101054 in one go in
-a fresh clone), ended in SIGNOFF FAIL on two checks, with 28 passing
-and every project step passing (runs/34_release.rst): electrical, with
-371 ps of slew at SS against 320 on chain 12's two new scan links, and
-rebuilt, because the views kept in 3101054 were written from the base
-database by mistake. Commit c135353 buffers such long scan links; its
-first ECO stage (run 35) had not ended when this was written, and no
-layout with the buffers has been judged. The block is signed off as release 1.3.1
-(tag v1.3.1, commit b791cfd). The table gives run 34's figures, judged
-at commit 3101054.
+Main holds release 1.4, signed off by run 37 (runs/37_release.rst):
+`make signoff` of commit 6092d1a in one go in a fresh clone, beside the
+locked limits, with HOME unset, ended in SIGNOFF PASS with every project
+step passing, in 3 h 02 min. Its RTL carries the root_mismatch change
+of release 1.3 and a mend of the BIST request across a core reset, and
+`make signoff` builds one layout from it and judges it with
+signoff/mre.toml (Rennes-MRE release notes, section 1). Release 1.4 is
+tagged v1.4; its commit holds run 37's views and record, and its design
+files equal those of 6092d1a. Since release 1.3.1 the ECO stage moves
+scan chain ends near the port registers' mean clock arrival and buffers
+the long scan links that this makes, routes again the nets whose kept
+wires cross a changed cell, and its Vt step acts on setup paths under
+5 ps (runs/31_eco_port_hold.rst to runs/37_release.rst). The table
+gives run 37's figures, judged at commit 6092d1a.
 
 Each release stays buildable from its commit, which a clone of main
 holds (tags do not travel with it): release 1.0 is commit 10d8f68, 1.1
-is 3a8874a, 1.2 is 4644352, 1.3 is f0cca44, and 1.3.1 is b791cfd. `git
-checkout b791cfd`, then `make signoff`, rebuilds release 1.2's base and
-release 1.3.1's metal-only change on it.
+is 3a8874a, 1.2 is 4644352, 1.3 is f0cca44, 1.3.1 is b791cfd, and 1.4
+is the commit that the release notes, section 1, name. `git checkout
+b791cfd`, then `make signoff`, rebuilds release 1.2's base and release
+1.3.1's metal-only change on it.
 
-| Target | Limit | Result (run 34) | Source |
+| Target | Limit | Result (run 37) | Source |
 |---|---|---|---|
 | Peak-load egress throughput | at least 400 Gb/s | 436.2 Gb/s | signoff bench |
 | First-copy latency | at most 14 cycles | 13 cycles | signoff bench |
-| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,618 synthesized; 108,373 routed (96,756 logic, 5,610 hold, 3,932 clock, 2,075 spare) | signoff size; final checks |
+| Standard cells | about 100,000 planned; at most 1.5 times that synthesized | 98,618 synthesized; 108,375 routed (96,758 logic, 5,610 hold, 3,932 clock, 2,075 spare) | signoff size; final checks |
 | Outline at RTL freeze | 2:1, 52% | die 349.92 x 177.12 um (61,978 um2), core aspect 2.0, 56.5% with the macros | signoff goals; final checks |
-| Setup, all modes and corners | not negative | +9.1 ps at SS (1.3.1: +5.0), +115.8 ps at TT, +157.3 ps at FF | signoff slack |
-| Hold, all modes and corners | not negative | +2.1 ps at FF (1.3.1: +1.7), +7.6 ps at TT, +8.6 ps at SS | signoff slack |
-| Slew, capacitance | Liberty and SDC limits | **missed**: 371 ps of slew at SS against 320 on 8 pins of chain 12's new scan links | signoff electrical |
-| Clock slew at TT | at most 60 ps | 43.0 ps | signoff clocks |
-| Port register skew | at most 50 ps | 29.6 ps at SS in every mode but shift (run 31: 74.0 ps in capture, missed; 1.3.1: 40.9 ps) | signoff clocks |
+| Setup, all modes and corners | not negative | +9.3 ps at SS (1.3.1: +5.0), +113.0 ps at TT, +157.2 ps at FF | signoff slack |
+| Hold, all modes and corners | not negative | +2.1 ps at FF (1.3.1: +1.7), +6.8 ps at TT, +7.7 ps at SS | signoff slack |
+| Slew, capacitance | Liberty and SDC limits | pass; worst slew 298.8 ps at SS against 320 (run 34: 371 ps on chain 12's unbuffered scan links, missed) | signoff electrical |
+| Clock slew at TT | at most 60 ps | 43.1 ps | signoff clocks |
+| Port register skew | at most 50 ps | 29.7 ps at SS in every mode but shift, 39.6 ps in shift against 500 (run 31: 74.0 ps in capture, missed; 1.3.1: 40.9 ps) | signoff clocks |
 | SLVT share | at most 35% of cells | 4.8% | final checks |
 | Detailed route | no marker | none | signoff routing |
 | Equivalence, RTL, LVS, DRC, grid, placement, macros, gate simulation, crossings, power | pass | pass; equivalence against the flow's synthesis of the whole RTL; power 123.1 mW | signoff |
 | Static IR at the workload | at most 2.4% | 1.82% (worst rail) | signoff ir |
-| Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.52%, VSS 1.99% at 153.8 mW (Liberty plus specified macro power); specified alone 1.48% (VSS) at 100.6 mW | make ir-report |
+| Static IR at 1.25x the workload | at most 3% in both countings of the macros | hand-off VDD 1.51%, VSS 1.99% at 153.8 mW (Liberty plus specified macro power); specified alone 1.48% (VSS) at 100.6 mW | make ir-report |
 | Spare cells | every logic cell within 30 um of a free spare of each kind | 2,075 free in 83 modules, worst 27.8 um | make spare-check |
-| Timing model against the routed block | within 2% of the period | 4.7 ps (0.47%), on run 34's own views; every port budget met | make check-views |
+| Timing model against the routed block | within 2% of the period | 4.7 ps (0.47%), on run 37's own views; every port budget met | make check-views |
 | RTL coverage | 90% lines and branches | 99.2% of lines, 98.5% of branches | signoff coverage |
 | Mutants | at least 85% caught, 70% in control logic | 29 of 30 caught (96.7%), 20 of 20 in control | signoff mutants |
 
@@ -101,37 +97,23 @@ Closed:
   scan chain ends that lie far from the port registers' mean clock
   arrival (specification, section 8.3), repairs on sign-off's
   extraction with 10 ps more hold margin on port paths, routes only the
-  touched nets in a session of its own (a full route in a fresh session
-  as the fallback) and ends with Vt swaps read for each corner, on
+  touched nets and the nets whose kept wires cross a changed cell in a
+  session of its own (a full route in a fresh session as the fallback)
+  and ends with Vt swaps read for each corner, on
   setup paths under 5 ps. The GDS is written with zero dates.
 * Metal-only ECOs on the spares (`make metal-eco`, integration notes,
   section 11), with the trial of run 23 and the root_mismatch change of
   releases 1.3 and 1.3.1 (runs 26, 27 and 29).
-* Releases 1.0 to 1.3.1, each with its release run and release checks
-  (release notes, sections 2 to 6). 1.3.1's `make signoff` (run 29)
-  passed in one go, in 4 h 47 min.
+* Releases 1.0 to 1.4, each with its release run (release notes,
+  sections 1 to 6). 1.4's `make signoff` (run 37) passed in one go, in
+  3 h 02 min.
 * The view script writes every list of the views in a fixed order
   (integration notes, section 10), with a case in `make check-views`
   and CI.
 
 Open:
 
-* Release 1.4's release run: run 34 failed electrical (slew on chain
-  12's new scan links, 371 ps at SS against 320) and rebuilt (views
-  kept from the base database). Commit c135353 buffers scan links that
-  reach over 20 um. Its first ECO stage (run 35) kept one M2 short in
-  its incremental route until the 45-minute bound and fell back to a
-  full route, which had not ended when this was written
-  (runs/35_scan_link_buffers.rst). A judged layout with the buffers,
-  its views made with `VARIANT=eco`, a new release run in one go and
-  the tag are still to come.
-* views/ holds the views kept in commit 3101054, which were written
-  from run 30's base database, not from an ECO stage: they match no
-  layout that main builds. `make views-keep` now keeps only views whose
-  manifest names the variant that signoff/mre.toml judges (`eco`), with
-  a failing case in CI (tests/cases/views_variant).
-* Margins stay thin: setup +9.1 ps at SS, hold +2.1 ps at FF (runs 33
-  and 34).
+* Margins stay thin: setup +9.3 ps at SS, hold +2.1 ps at FF (run 37).
   Why the base's hold repair put 454 ps of delay cells at SS on
   scan_in[4]'s path, which keeps 163 ps of hold at FF, was not read
   (runs/32_scan_ends.rst). Every
@@ -179,8 +161,8 @@ mutants through `signoff`, the flow through global placement with the
 macro, supply and floorplan checks, `signoff run --early` on the placed
 database and the check cases, and ends with a line counting passed and
 failed steps. `.ci/run` with an empty HOME, in a fresh clone of commit
-90bb306 (the scripts of main, with the views variant case), passed all
-five steps in 28 minutes on this machine, beside run 35. `.ci/run` installs
+d1baf8f (the scripts of release 1.4), passed all five steps in 19
+minutes on this machine, beside run 37. `.ci/run` installs
 pytest if needed and calls it.
 
 Other targets:
@@ -191,7 +173,7 @@ Other targets:
 | `make do-STEP` | One ORFS step again from its saved input |
 | `make early-ir`, `congestion`, `picture` | Estimates and the layout picture of the placed design |
 | `make cts`, `route`, `final` | Clock tree, routing, fill and GDS |
-| `make eco VARIANT=eco` | Timing ECO on a copy of the routed database, on sign-off's extraction: scan chain ends moved near the port registers' mean clock arrival, slew, setup and hold repair written as an edited database, then a route of only the touched nets in a session of its own (45 min bound), a full route in a fresh session if that fails, and Vt swaps on the stage's extraction read for each corner (setup paths under `ECO_SETUP_TARGET`, 5 ps); `ECO_SCRIPT=eco_vt` for Vt swaps alone |
+| `make eco VARIANT=eco` | Timing ECO on a copy of the routed database, on sign-off's extraction: scan chain ends moved near the port registers' mean clock arrival (new links over 20 um buffered), slew, setup and hold repair written as an edited database, then a route of only the touched nets and those whose kept wires cross a changed cell, in a session of its own (45 min bound), a full route in a fresh session if that fails, and Vt swaps on the stage's extraction read for each corner (setup paths under `ECO_SETUP_TARGET`, 5 ps); `ECO_SCRIPT=eco_vt` for Vt swaps alone |
 | `make metal-eco` | Metal-only change on the spares of a released final database: edit file, check that no base cell changed, incremental route, GDS (`METAL_ECO_FROM`, `METAL_ECO_EDITS`, `VARIANT`) |
 | `make spare-check`, `spare-picture` | The spare check and its failing cases on the final database, and the picture of the spare modules |
 | `make clock-slew` | Register clock pin slew after the tree, slow corner, placement parasitics |
