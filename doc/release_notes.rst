@@ -21,8 +21,11 @@ checks (runs/34_release.rst). Run 37, the release run (``make
 signoff`` of commit 6092d1a in one go in a fresh clone, beside the
 locked limits, with HOME unset), ended in SIGNOFF PASS with every
 project step passing, in 3 h 02 min (runs/37_release.rst). Release 1.4
-is tagged v1.4, on the commit that adds run 37's views and record and
-this section to 6092d1a; its design files equal 6092d1a's.
+is commit f0803d9 (tagged v1.4), which adds run 37's views and record
+and this section to 6092d1a; its design files equal 6092d1a's. ``signoff
+run signoff/mre.toml --release`` on run 37's database, in a checkout of
+f0803d9, ended in SIGNOFF PASS with 30 checks passing, rebuilt and
+record among them (runs/37_release_check.txt).
 
 1.1 Changes and their reasons
 -----------------------------
@@ -172,8 +175,6 @@ The abstract, models, SDC files and CSV views equal run 36's, which
   repeated case code in model/make_cases.py.
 * The view order script's limits (section 2.6) carry over, and drc
   still runs on 126 of 630 windows.
-* ``signoff run --release`` on release 1.4's commit is recorded in
-  runs/37_release_check.txt where it was run.
 
 Release 1.3.1 stays buildable from its commit b791cfd (tag v1.3.1), with
 the metal-only change of eco/root_mismatch made by its ``make

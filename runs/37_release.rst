@@ -80,3 +80,13 @@ record was written again from its database (``signoff run --record
 size,constrained`` for the synthesized cell count and the timed
 endpoints, which run 31's record still held from an older netlist):
 runs/signoff.csv now holds run 37's figures.
+
+5. Release check
+================
+
+``signoff run signoff/mre.toml --release -j 12 -D variant=eco`` on run
+37's ECO database, in its clone checked out at f0803d9 (tag v1.4) with
+run 37's views and record, ran from 22:24 to 22:46 and ended in SIGNOFF
+PASS: 30 checks passed, rebuilt and record among them, and frozen,
+antenna, levels and faults had nothing to judge
+(runs/37_release_check.txt).

@@ -29,8 +29,9 @@ step passing, in 3 h 02 min. Its RTL carries the root_mismatch change
 of release 1.3 and a mend of the BIST request across a core reset, and
 `make signoff` builds one layout from it and judges it with
 signoff/mre.toml (Rennes-MRE release notes, section 1). Release 1.4 is
-tagged v1.4; its commit holds run 37's views and record, and its design
-files equal those of 6092d1a. Since release 1.3.1 the ECO stage moves
+commit f0803d9 (tag v1.4), which holds run 37's views and record, and
+its design files equal those of 6092d1a; `signoff run --release` there
+passed too (runs/37_release_check.txt). Since release 1.3.1 the ECO stage moves
 scan chain ends near the port registers' mean clock arrival and buffers
 the long scan links that this makes, routes again the nets whose kept
 wires cross a changed cell, and its Vt step acts on setup paths under
@@ -40,9 +41,9 @@ gives run 37's figures, judged at commit 6092d1a.
 Each release stays buildable from its commit, which a clone of main
 holds (tags do not travel with it): release 1.0 is commit 10d8f68, 1.1
 is 3a8874a, 1.2 is 4644352, 1.3 is f0cca44, 1.3.1 is b791cfd, and 1.4
-is the commit that the release notes, section 1, name. `git checkout
-b791cfd`, then `make signoff`, rebuilds release 1.2's base and release
-1.3.1's metal-only change on it.
+is f0803d9. `git checkout f0803d9`, then `make signoff`, rebuilds
+release 1.4; `git checkout b791cfd`, then `make signoff`, rebuilds
+release 1.2's base and release 1.3.1's metal-only change on it.
 
 | Target | Limit | Result (run 37) | Source |
 |---|---|---|---|
